@@ -1,0 +1,123 @@
+=========================
+Silchar-EDH design review
+=========================
+
+The architecture plan was reviewed against the requirements by engineers who
+had no part in it, who worked concrete cases through it, recomputed its
+budgets from the kit's Liberty and LEF files and kept only the faults that
+they could show with a failing case.
+
+Each fault below is fixed in the specification. The last column names the
+test or run that covers it. Bench runs are named by their plusargs and flow
+checks by their make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - Two events on one pixel three or four cycles apart. The younger reads
+       before the older is written, and by its S3 cycle no stage holds the
+       older word, so the older update is lost. At four cycles the read and
+       the write meet on one edge and the SRAM returns undefined data.
+     - high
+     - Two write-history registers (word, address, valid) after S5. S3
+       selects S5, then history 1, then history 2, then S2.
+     - ``test=same_pixel``, with pairs at each distance from 1 to 6 and runs
+       on one pixel, checked against the model.
+   * - 2
+     - A bin hit twice at one timestamp collapses. Bin [1000, 1010) with
+       t = 1005 and step 8 moves both boundaries to 1005, so no event can
+       enter it and the extractor divides by zero.
+     - high
+     - The lower boundary moves up to at most t and the upper down to at
+       least t + 1, so each bin keeps one LSB and contains its event.
+     - ``test=timestamps``, with one timestamp repeated at 0, mid-range and
+       4095, and an assertion that no bin is narrower than one LSB.
+   * - 3
+     - After power-up or a mid-frame ``rst_n`` the slice SRAMs hold random
+       words, so events and the first frame's results are wrong. A reset
+       during extraction leaves half the pixels from the old frame.
+     - high
+     - After each release of ``rst_n`` each slice writes the initial word to
+       all its pixels with ``ev_ready`` low and sends no result.
+     - ``test=reset_random`` (random start state), ``test=reset_core``
+       (mid-traffic, and an event in the first cycle after reset),
+       ``test=reset_sweep`` (during extraction and the drain, at each clk_qtr
+       phase), and the four-state
+       simulation after reset.
+   * - 4
+     - With two unturned SRAMs side by side in each slice the die is at
+       least 2,862 um wide, so 62% utilization gives 1.33:1 and 1.2:1 gives
+       46% in the slices.
+     - high
+     - Pinwheel slice with two SRAMs turned 90 degrees, and a die of about
+       2,700 x 2,300 um. The two-row slice is the fallback, with the aspect
+       then listed as a miss.
+     - ``make sram_trial`` (the turned SRAMs' pin access and grid) and
+       ``make check_floorplan`` (aspect, utilization, orientation).
+   * - 5
+     - With the result banks centered in the spine below the slices' middle
+       corridors, the north slices' ports land on them. Metal1 to Metal3 are
+       blocked and Metal4 keeps about 41 of 83 tracks for over 90 port nets.
+     - high
+     - Banks at the spine's west and east ends, clear of the port pockets,
+       with a 20 um strip free above them.
+     - Global routing of the top with no overflow at the slices' ports. This
+       run belongs to the routing stage and is not yet made.
+   * - 6
+     - One sequential divider needs 16 or more cycles per pixel for two
+       quotients against a budget of 4, so extraction takes 8,192 cycles or
+       more.
+     - medium
+     - A pipelined divider that accepts one division per clk_core cycle,
+       shared by both returns.
+     - ``test=workload``, which prints the extraction time in clk_core
+       cycles (``FIGURE extract_cycles``) to be held against 2,048.
+   * - 7
+     - Markers are not ordered with held-back events. With one FIFO full, the
+       events of a group's last gate still in the TDC when the marker reaches
+       the crossbar get the halved step or land in the next frame.
+     - medium
+     - Each lane sends an end-of-gate word after each gate, and the crossbar
+       places a marker only after all four lanes have sent theirs.
+     - ``test=backpressure``, with one hot slice across a group and a frame
+       boundary, checked against the model.
+   * - 8
+     - The top starts near 43% utilization, because the channels and die
+       margins were counted as placeable.
+     - medium
+     - Channels and margins are placement blockages and leave the top's
+       placeable area. The spine is sized from the top's synthesis.
+     - ``make check_floorplan`` (utilization at each level, keep-outs,
+       channels).
+   * - 9
+     - The SRAM read leaves about 0.51 ns at the slow corner, so an SRAM
+       clock that arrives 0.5 ns after its S2 registers fails by about
+       0.04 ns.
+     - medium
+     - Each SRAM clock pin arrives no later than its S2 registers, 0 to
+       0.2 ns early, within the slice's skew limit.
+     - ``make place LEVEL=slice`` reports the SRAM read path with ideal
+       clocks. The slice's timing after the clock tree, with the SRAM-to-S2
+       paths reported, and the skew script cover the clock arrival. That run
+       belongs to the clock tree stage and is not yet made.
+   * - 10
+     - The same-pixel loop is about 21 cell levels, about 7.4 ns of the
+       7.76 ns available at the slow corner, with almost no margin.
+     - low
+     - The pixel's total count travels with the word, so no adder tree lies
+       in the loop, and the loop is computed flat.
+     - ``make place LEVEL=slice`` and ``make place LEVEL=top``, placed timing
+       at the slow corner with the loop reported.
+
+The review found no fault in the event and pixel word fields, the result
+buffer's write rate, the drain with a two-entry buffer, the divider's
+generated-clock edges, the SRAM pulse widths, the insertion delay estimate,
+the IR-drop split, the 1024x64 read at 16 ns or the channel track counts for
+the north and south pins.

@@ -1,0 +1,682 @@
+======================
+Silchar-EDH interface
+======================
+
+The histogrammer ``edh_top`` takes photon events from four TDC lanes on
+clk_core, sends shot timing to the laser driver and the TDCs on clk_qtr, and
+returns one result word per pixel and frame to the host on clk_half. A
+74-bit bus of another block passes through it on clk_pt. Inside, each of the
+four ``edh_slice`` partitions takes events on clk_core and returns results on
+clk_half. The behaviour behind these ports, the clocks and the resets are
+described in the specification (Silchar-EDH adaptive histogrammer).
+
+
+Conventions
+===========
+
+A valid/ready port transfers a word at a rising edge of its clock at which
+valid and ready are both high. The design holds its own valid and data
+stable from the moment valid rises until the transfer, and expects the same
+of the TDC lanes. Ready may rise or fall in any cycle.
+
+Budgets are the input and output delays in mode func at the slow corner. They
+count from the mean clock arrival at the port registers. Each input is driven
+by ``sg13g2_buf_4`` and each output drives 20 fF.
+
+The host and shot interfaces change only at the clk_core edges that
+``phase_half`` and ``phase_qtr`` mark. ``phase_half`` is high in the clk_core
+cycle that ends at a rising edge of clk_half, and ``phase_qtr`` in the
+clk_core cycle that ends at a rising edge of clk_qtr. A receiver on clk_core
+thus sees a host transfer at the clk_core edge that ends a cycle in which
+``phase_half``, ``host_valid`` and ``host_ready`` are high, and it sees
+``shot_sync`` sampled only at the edges that end a cycle with ``phase_qtr``
+high.
+
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 11 13 46
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 125 MHz. Carries scan_clk in mode shift.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Reset of the clk_core, clk_half and clk_qtr domains, active low.
+   * - ``ev_valid``
+     - in
+     - 4
+     - clk_core
+     - 3.5 ns in
+     - Bit i: lane i offers a word.
+   * - ``ev_data``
+     - in
+     - 104
+     - clk_core
+     - 3.5 ns in
+     - Lane word of lane i at ``[26i+25:26i]``.
+   * - ``ev_ready``
+     - out
+     - 4
+     - clk_core
+     - 3.5 ns out
+     - Bit i: lane i can take a word. From a register.
+   * - ``clk_pt``
+     - in
+     - 1
+     -
+     -
+     - Pass-through clock, 100 MHz, asynchronous to the others. Carries
+       scan_clk in mode shift.
+   * - ``rst_pt_n``
+     - in
+     - 1
+     - async
+     -
+     - Reset of the pass-through, active low.
+   * - ``pt_in``
+     - in
+     - 74
+     - clk_pt
+     - 5.0 ns in
+     - Pass-through input, west edge.
+   * - ``pt_out``
+     - out
+     - 74
+     - clk_pt
+     - 4.5 ns out
+     - ``pt_in`` delayed by exactly three clk_pt stages, east edge.
+   * - ``host_valid``
+     - out
+     - 1
+     - clk_half
+     - 6.9 ns out
+     - A result word is on ``host_data``. From a register.
+   * - ``host_data``
+     - out
+     - 64
+     - clk_half
+     - 6.9 ns out
+     - Host word. From registers.
+   * - ``host_ready``
+     - in
+     - 1
+     - clk_half
+     - 6.9 ns in
+     - The host takes the word.
+   * - ``shot_fire``
+     - out
+     - 1
+     - clk_qtr
+     - 12 ns out
+     - Laser fire, one clk_qtr cycle per shot.
+   * - ``shot_gate``
+     - out
+     - 1
+     - clk_qtr
+     - 12 ns out
+     - TDC gate window.
+   * - ``shot_group``
+     - out
+     - 1
+     - clk_qtr
+     - 12 ns out
+     - High with the ``shot_fire`` of the first shot of a group.
+   * - ``shot_frame``
+     - out
+     - 1
+     - clk_qtr
+     - 12 ns out
+     - High with the ``shot_fire`` of the first shot of a frame.
+   * - ``shot_sync``
+     - in
+     - 1
+     - clk_qtr
+     - 12 ns in
+     - Frame start request.
+   * - ``phase_half``
+     - out
+     - 1
+     - clk_core
+     - 3.5 ns out
+     - Phase of clk_half, as defined under Conventions. From a register.
+   * - ``phase_qtr``
+     - out
+     - 1
+     - clk_core
+     - 3.5 ns out
+     - Phase of clk_qtr. From a register.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - Scan enable, 0 in mode func and 1 in mode shift.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - Test mode, 0 in mode func and 1 in mode shift.
+   * - ``scan_in``
+     - in
+     - 20
+     - scan_clk
+     - 12 ns in
+     - Chain inputs. Bits ``[4s+3:4s]`` feed slice s, ``[19:16]`` the top's
+       own chains.
+   * - ``scan_out``
+     - out
+     - 20
+     - scan_clk
+     - 12 ns out
+     - Chain outputs, in the same order. Tied low in the RTL.
+
+The scan budgets apply in mode shift only and are 30% of the scan_clk period.
+
+
+Slice ports
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 11 13 46
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - clk_core from the top's tree.
+   * - ``clk_half``
+     - in
+     - 1
+     -
+     -
+     - clk_half from the top's divider.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - The top's ``rst_n`` pin. Synchronized inside on each clock.
+   * - ``ev_valid``
+     - in
+     - 1
+     - clk_core
+     - 5.0 ns in
+     - The FIFO offers a slice event word.
+   * - ``ev_data``
+     - in
+     - 24
+     - clk_core
+     - 5.0 ns in
+     - Slice event word.
+   * - ``ev_ready``
+     - out
+     - 1
+     - clk_core
+     - 5.0 ns out
+     - The slice takes the word. From a register.
+   * - ``res_valid``
+     - out
+     - 1
+     - clk_half
+     - 5.0 ns out
+     - A result word is on ``res_data``. From a register.
+   * - ``res_data``
+     - out
+     - 62
+     - clk_half
+     - 5.0 ns out
+     - Slice result word. From registers.
+   * - ``res_ready``
+     - in
+     - 1
+     - clk_half
+     - 5.0 ns in
+     - The collector takes the word.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - As at the top.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - As at the top.
+   * - ``scan_in``
+     - in
+     - 4
+     - scan_clk
+     - 12 ns in
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 4
+     - scan_clk
+     - 12 ns out
+     - Chain outputs. Tied low in the RTL, stitched after synthesis.
+
+The slice registers every functional port. The top's side of each boundary
+path carries the FIFO read or the collector's arbitration and the wire from
+the spine center, so it takes 5.0 ns, and the slice keeps 2.76 ns of the
+clk_core period after the setup uncertainty. The clk_core window also bounds
+the clk_half ports, because ``res_ready`` is captured on clk_core inside the
+slice.
+
+``ev_ready`` is low while the slice is in reset, while the initializer runs
+after each release, and from the cycle after a frame marker is taken
+until extraction has finished. Otherwise it is high, and the slice takes one
+word per cycle. The slice sends 512 results per frame, one per pixel in
+ascending local order, and it can send one every second clk_half cycle.
+``res_ready`` may be low in any cycle, and the slice then holds its word.
+
+
+Word formats
+============
+
+Type codes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 42 36
+
+   * - Code
+     - Name
+     - On a lane
+     - On the slice ``ev_`` port
+   * - 0
+     - PHOTON
+     - Photon, on any lane.
+     - Photon.
+   * - 1
+     - EOG
+     - End of gate, on each lane.
+     - Never.
+   * - 2
+     - CONFIG
+     - Register write on lane 0. Taken and dropped on lanes 1 to 3.
+     - Never.
+   * - 3
+     - GROUP
+     - Taken and dropped.
+     - Group marker.
+   * - 4
+     - FRAME
+     - Taken and dropped.
+     - Frame marker.
+   * - 5 to 7
+     - reserved
+     - Taken and dropped.
+     - Never.
+
+Lane word
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - Bits
+     - PHOTON
+     - EOG
+     - CONFIG
+   * - [25:15]
+     - Global pixel, 0 to 2047.
+     - Ignored.
+     - Register address in [18:15]. [25:19] ignored.
+   * - [14:3]
+     - Timestamp, 250 ps LSB.
+     - Ignored.
+     - Register value.
+   * - [2:0]
+     - 0
+     - 1
+     - 2
+
+A photon of pixel ``p`` goes to slice ``p[1:0]`` with local index
+``p[10:2]``. Each lane sends exactly one end-of-gate word after the last
+photon of each gate window, also when it had no photon in that window. After
+its end-of-gate word a lane takes no further word from its skid stage until
+the gate completes. Its ``ev_ready`` falls once the skid stage is full.
+
+Slice event word
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - Bits
+     - Photon
+     - Group marker
+     - Frame marker
+   * - [23:15]
+     - Local pixel, 0 to 511.
+     - 0
+     - 0
+   * - [14:3]
+     - Timestamp.
+     - 0
+     - Initial step of the next frame.
+   * - [2:0]
+     - 0
+     - 3
+     - 4
+
+Host word and slice result word
+-------------------------------
+
+The slice result word (62 bits) holds the local pixel in ``[61:53]`` and the
+fields of host word bits ``[52:0]`` in ``[52:0]``. The collector forms the
+host word by putting the global pixel ``{local, slice[1:0]}`` in
+``[63:53]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [63:53]
+     - Global pixel, 0 to 2047.
+   * - [52:50]
+     - Bin index of the first (narrowest) return.
+   * - [49]
+     - ``halved``. The pixel's counts were halved at least once this frame.
+   * - [48]
+     - ``active``. The pixel received at least one photon this frame.
+   * - [47:36]
+     - Center of the first return.
+   * - [35:24]
+     - Confidence of the first return.
+   * - [23:12]
+     - Center of the second return.
+   * - [11:0]
+     - Confidence of the second return.
+
+The specification (Peak extraction) defines the centers and confidences.
+
+
+Configuration registers
+=======================
+
+A CONFIG word on lane 0 writes the 12-bit value to the register at its
+address. Writes to other addresses are ignored, and there is no read-back.
+The registers feed a working copy, which loads in the cycle in which the
+crossbar places a frame marker. The first frame after reset runs on the reset
+values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 62
+
+   * - Addr
+     - Name
+     - Reset
+     - Meaning
+   * - 0
+     - ``shot_period``
+     - 64
+     - clk_qtr cycles from one ``shot_fire`` to the next. 0 stands for 4096.
+   * - 1
+     - ``gate_delay``
+     - 2
+     - clk_qtr cycles from ``shot_fire`` to the first cycle of ``shot_gate``.
+   * - 2
+     - ``gate_length``
+     - 32
+     - clk_qtr cycles for which ``shot_gate`` is high, cut short at the end of
+       the shot period. With 0 the gate has no high cycle but still counts
+       and ends.
+   * - 3
+     - ``shots_per_group``
+     - 4
+     - Shots (gates) per group. 0 stands for 4096.
+   * - 4
+     - ``groups_per_frame``
+     - 2
+     - Groups per frame. 0 stands for 4096.
+   * - 5
+     - ``initial_step``
+     - 256
+     - Step of the next frame, carried in the frame marker.
+
+
+Shot timing
+===========
+
+The sequencer is idle after reset. When it samples ``shot_sync`` high at a
+clk_qtr edge while idle and no frame is outstanding, ``shot_fire`` and
+``shot_frame`` are high in the clk_qtr cycle that begins at that edge. A frame
+is outstanding from its first shot until the collector has received all 2,048
+of its results. None is outstanding after reset.
+
+If ``shot_fire`` is high in clk_qtr cycle n, ``shot_gate`` is high from cycle
+n + ``gate_delay`` for ``gate_length`` cycles, but not in cycle
+n + ``shot_period`` or later. The next shot fires in cycle
+n + ``shot_period``. A frame has ``shots_per_group`` x ``groups_per_frame``
+shots, and ``shot_group`` is high with the first ``shot_fire`` of each group.
+After the frame's last gate window the sequencer waits for the frame's
+results and then for ``shot_sync`` again.
+
+At the end of each gate window the sequencer queues the gate's kind for the
+crossbar. The queue has four entries. A shot is fired only while the queue
+has room for its gate, so ``shot_fire`` is delayed when the lanes fall behind
+by four gates, and the next shot counts from the delayed fire.
+
+
+Result stream
+=============
+
+When the collector has all 2,048 results of a frame, the drain sends them to
+``host_`` in pixel order 0 to 2047, one word per clk_half cycle while
+``host_ready`` is high. Pixel ``p`` is read from bank ``p[0]`` at address
+``p[10:1]``. ``host_valid`` and ``host_data`` are held while ``host_ready`` is
+low.
+
+
+Pixel word
+==========
+
+The pixel word is held in the four slice SRAMs at the local pixel's address.
+SRAM m holds bits ``[32m+31:32m]``. For ``NUM_BINS`` = N, ``b[k]`` lies at
+``[12k+11:12k]`` for k from 0 to N-2, ``c[k]`` at
+``[12(N-1)+5k+4:12(N-1)+5k]`` for k from 0 to N-1, ``halved`` at bit
+``12(N-1)+5N``, and the higher bits are zero. With the default N of 8 the
+packing is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Field
+     - Bits
+     - SRAM
+     - Initial value
+   * - ``b[0]``
+     - [11:0]
+     - 0
+     - 512
+   * - ``b[1]``
+     - [23:12]
+     - 0
+     - 1024
+   * - ``b[2]``
+     - [35:24]
+     - 0 and 1
+     - 1536
+   * - ``b[3]``
+     - [47:36]
+     - 1
+     - 2048
+   * - ``b[4]``
+     - [59:48]
+     - 1
+     - 2560
+   * - ``b[5]``
+     - [71:60]
+     - 1 and 2
+     - 3072
+   * - ``b[6]``
+     - [83:72]
+     - 2
+     - 3584
+   * - ``c[0]``, ``c[1]``
+     - [88:84], [93:89]
+     - 2
+     - 0
+   * - ``c[2]``
+     - [98:94]
+     - 2 and 3
+     - 0
+   * - ``c[3]`` to ``c[7]``
+     - [103:99] to [123:119], 5 bits each
+     - 3
+     - 0
+   * - ``halved``
+     - [124]
+     - 3
+     - 0
+   * - unused
+     - [127:125]
+     - 3
+     - 0
+
+
+Reset at the ports
+==================
+
+The minimum reset lengths and the release timing are given in the
+specification (Resets). Edge R is the clk_core edge at which the core reset
+is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Port
+     - While in reset
+     - After release
+   * - ``ev_ready[3:0]``
+     - Low from the moment ``rst_n`` falls.
+     - High from edge R+1. Configuration words and photons are taken from
+       then on.
+   * - ``host_valid``
+     - Low.
+     - Low until the first frame after reset has been collected.
+   * - ``shot_*`` outputs
+     - Low.
+     - Low until the sequencer starts a frame on ``shot_sync``, at the
+       earliest after the clk_qtr domain leaves reset at edge R+8.
+   * - ``phase_half``, ``phase_qtr``
+     - Low.
+     - ``phase_half`` is first high in the cycle that ends at edge R+2,
+       ``phase_qtr`` in the cycle that ends at edge R+4.
+   * - ``pt_out``
+     - Zero while ``rst_pt_n`` is in reset.
+     - Stage 3 of the pass-through.
+   * - slice ``ev_ready``
+     - Low.
+     - Low while the initializer runs, then high.
+   * - slice ``res_valid``
+     - Low.
+     - Low until the first extraction.
+
+No port takes a transfer while the logic behind it is in reset. The TDC lanes
+must be reset with ``rst_n`` or send no end-of-gate word for a gate opened
+before it, because such a word would be counted against the first gate after
+the reset.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Same-pixel events in flight in a slice
+     - Forwarded at any distance. The result is exactly that of applying the
+       events one at a time in the order in which the slice took them.
+   * - SRAM read and write on one address at one edge
+     - Never relied on. For an event four cycles behind another on its pixel,
+       the read data is replaced by write history 2. The extractor and the
+       initializer never read and write one address at one edge, and the
+       extractor's first read follows the last event's write.
+   * - Several lanes into one FIFO in one cycle
+     - The FIFO takes the photons in lane order, lane 0 first, as far as it
+       has room. The others stay at their lane heads for a later cycle, and
+       order within a lane is kept. Lane order can hold a higher lane back
+       until the lower lanes reach their end-of-gate words.
+   * - Marker and photons into one FIFO in one cycle
+     - Never. All four lanes are held at the end-of-gate barrier in the cycle
+       in which the marker is written. The marker is written in the first
+       cycle in which all four FIFOs have room, and the lanes are released in
+       the next.
+   * - Configuration write against frame start
+     - A CONFIG word that lane 0 sends ahead of its end-of-gate word of a
+       frame's last gate takes effect at that frame's marker. One sent after
+       it takes effect at the next frame marker. Of two writes to one
+       register before a marker, the later counts.
+   * - Result bank read against write
+     - Cannot meet. A frame marker reaches the slices only after the drain of
+       the previous frame, so a bank is never written while it is drained.
+   * - Two slices of one bank with a result in one cycle
+     - The bank takes one of them per clk_half cycle, alternating between the
+       two slices while both have results. The other slice holds its word.
+   * - ``host_ready`` low during the drain
+     - The word is held. No word is lost or repeated.
+   * - Frame marker at a FIFO head before the drain ends
+     - Not presented to the slice until the last word of the previous frame
+       has been taken by the host.
+   * - Same-pixel photons on different lanes
+     - Their relative order is free, and so is the histogram that results.
+   * - ``rst_n`` during an ``ev_`` transfer
+     - ``ev_ready`` falls at once. Words already taken and not yet written to
+       a slice SRAM are lost. Whether a word offered at the edge where
+       ``rst_n`` falls was taken is not specified.
+   * - ``rst_n`` during a ``res_`` transfer
+     - Both ends clear together and the result is dropped. The initializer
+       then rewrites all pixels.
+   * - ``rst_n`` during the drain
+     - ``host_valid`` falls at once without a transfer. The rest of the frame
+       is lost, and the next words are those of the first frame collected
+       after the reset.
+   * - ``rst_n`` during a shot or gate
+     - The ``shot_*`` outputs fall at once and the frame is abandoned.
+   * - ``rst_n`` during a transfer between clocks inside the block
+     - All three related domains clear together, so neither end keeps a
+       half-finished transfer.
+   * - ``rst_pt_n`` during pass-through traffic
+     - The three stages clear and ``pt_out`` is zero. Words in flight are
+       lost. The histogrammer is not affected, nor is the pass-through by
+       ``rst_n``.

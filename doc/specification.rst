@@ -1,0 +1,831 @@
+=================================
+Silchar-EDH adaptive histogrammer
+=================================
+
+Silchar-EDH keeps an equi-depth histogram for each of the 2,048 pixels of a
+64x32 SPAD flash lidar receiver. The bins of a pixel hold roughly equal photon
+counts, so they narrow onto the laser returns. Once a frame the block reports
+the two strongest returns of each pixel. It is built in IHP SG13G2 for
+125 MHz. The top level, ``edh_top``, contains four identical hardened
+partitions of ``edh_slice`` (``u_slice0`` to ``u_slice3``), 18 SRAM macros and
+about 114,000 placed cells.
+
+Ports, word formats, configuration registers and the outcome of colliding
+requests are given in the interface document (Silchar-EDH interface).
+
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 16 40
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (planned)
+     - Macros
+   * - top
+     - ``edh_top``
+     - 1
+     - 22,000
+     - 2 x ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+   * - slice
+     - ``edh_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 23,000 each
+     - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` each
+
+The slice is instantiated four times with no parameter override. Its sizing
+parameter ``NUM_BINS`` (bins per pixel) defaults to 8 in the RTL. Values from
+5 to 8 are accepted, and the rules below hold for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 60
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - lane input
+     - top
+     - clk_core
+     - Two-entry skid stage per lane. Decodes the 3-bit type.
+   * - configuration
+     - top
+     - clk_core
+     - Registers written by configuration words on lane 0. The working copy
+       loads when a frame marker is placed.
+   * - event crossbar
+     - top
+     - clk_core
+     - Routes photons to the four slice FIFOs by ``pixel[1:0]`` and places
+       group and frame markers.
+   * - slice FIFO
+     - top
+     - clk_core
+     - 16 entries of flip-flops per slice, one read per cycle into the
+       slice's ``ev_`` port.
+   * - shot sequencer
+     - top
+     - clk_qtr
+     - Shot, gate, group and frame timing to the laser driver and the TDCs.
+       Tells the crossbar which gate ends a group or a frame.
+   * - clock divider
+     - top
+     - clk_core
+     - 2-bit counter and three matched clock gates.
+   * - result collector
+     - top
+     - clk_half
+     - Takes the four ``res_`` streams, adds the slice bits to the pixel
+       index and writes the result buffer.
+   * - result buffer
+     - top
+     - clk_half
+     - Two 1024x64 single-port SRAMs (even pixels in bank 0, odd in bank 1),
+       drained in pixel order to ``host_``.
+   * - pass-through
+     - top
+     - clk_pt
+     - 74 bits, three register stages from west to east. Nothing else runs
+       on clk_pt.
+   * - event pipeline
+     - slice
+     - clk_core
+     - Reads, forwards, updates and writes back one event per cycle.
+   * - peak extractor
+     - slice
+     - clk_core
+     - At the frame marker reads each pixel, emits its result and writes the
+       initial word back. A pipelined divider takes one division per cycle.
+   * - initializer
+     - slice
+     - clk_core
+     - After each release of ``rst_n`` writes the initial word to all 512
+       pixels, with ``ev_ready`` low and no result sent.
+   * - result port
+     - slice
+     - clk_half
+     - Output register stage of the ``res_`` valid/ready stream.
+
+
+Event path
+==========
+
+Four TDC lanes deliver 26-bit words with a pixel index, a 12-bit timestamp
+(250 ps LSB) and a type. A photon of pixel ``p`` goes to slice ``p[1:0]`` at
+local index ``p[10:2]``, so the neighbouring pixels of a bright spot spread
+their load over all four slices. The crossbar moves the photons from the lane
+heads into the slice FIFOs, and each FIFO presents one word per cycle to its
+slice. Configuration words arrive in band on lane 0.
+
+Each lane sends an end-of-gate word after the last photon of each gate window
+and then holds until the gate completes. A gate completes when all four lanes
+have sent its end-of-gate word and the sequencer has reported the gate's kind
+(plain, group end or frame end). For a group end the crossbar writes a group
+marker into all four FIFOs, and for a frame end a frame marker. The lanes are
+released in the next cycle. A step change or a frame end therefore falls at
+an exact point of the event stream, even while full FIFOs hold the lanes back.
+The frame marker carries the initial step of the next frame, so the slice
+needs no configuration port.
+
+
+Slice event pipeline
+====================
+
+Pixel word
+----------
+
+Each slice holds 512 pixels. The 128-bit pixel word is split over the four
+SRAMs at the same address, the local pixel index. With ``NUM_BINS`` = N it
+holds N-1 boundaries ``b[0]`` to ``b[N-2]`` of 12 bits, N counts ``c[0]`` to
+``c[N-1]`` of 5 bits, and one ``halved`` bit. The boundaries of a pixel rise
+by at least one LSB from one to the next. Bin k spans from ``b[k-1]`` up to
+but not including ``b[k]``, where ``b[-1]`` is 0 and ``b[N-1]`` is 4096. The
+bit packing is given in the interface document.
+
+The initial word has ``b[k] = ((k+1) * 4096) / N`` in integer division, all
+counts zero and ``halved`` clear.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Content
+   * - S0
+     - Event register at the ``ev_`` port.
+   * - S1
+     - Read address register driving port A of the four SRAMs. The SRAMs read
+       at the next edge.
+   * - S2
+     - Read-data register, placed at the SRAM output pins with no logic
+       between.
+   * - S3
+     - Forwarding select of the newest copy of the pixel word, in the order
+       S5, write history 1, write history 2, S2. The pixel's total count is
+       summed here from the selected word.
+   * - S4
+     - Update logic, behind a 2:1 bypass mux that takes the S5 word when the
+       pixel matches the event directly ahead. Its result loads the S5
+       register.
+   * - S5
+     - Write-back register driving port B. The SRAMs write at the next edge.
+
+The pipeline never stalls once it has accepted an event. An event is written
+at the sixth clk_core edge after it enters S0, which meets the requirement of
+write-back within 10 cycles. The two write-history registers hold the last
+two words written, each with its address and a valid bit. A marker takes one
+pipeline slot and writes nothing.
+
+Forwarding
+----------
+
+The SRAM returns undefined data when a read meets a write to the same address
+on one edge, and a younger event on the same pixel can read before the older
+event's write. Counting edges from the older event's entry into S0, the older
+event reads at edge 2, loads S5 at edge 5 and is written at edge 6. It sits in
+write history 1 from edge 6 and in write history 2 from edge 7. A younger
+event that enters S0 d cycles later reads at edge d+2, so any distance up
+to 4 needs the older word from the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Distance
+     - Younger read edge
+     - Source of the older word
+   * - 1
+     - 3
+     - S4 bypass mux from S5, because the older word is still being computed
+       while the younger one is selected in S3.
+   * - 2
+     - 4
+     - S5.
+   * - 3
+     - 5
+     - Write history 1.
+   * - 4
+     - 6
+     - Write history 2. The SRAM data of this read is undefined and is
+       discarded.
+   * - 5 or more
+     - 7 or later
+     - S2, since the write has landed.
+
+When several older events on the pixel are in flight, the newest wins. Its
+word already contains the updates of the ones before it, so the result of a
+run on one pixel equals applying the events one at a time in the order in
+which the slice accepted them.
+
+Same-pixel loop
+---------------
+
+An event directly behind another on the same pixel takes the new word through
+the bypass mux. The loop runs from the S5 register through the bypass mux,
+timestamp compare, bin select, count update, mean compare and boundary update
+back into the S5 register, in one clk_core cycle. It is computed flat. The two
+candidates of each boundary (moved up or moved down) and the mean test of each
+bin are formed in parallel and selected one-hot. The mean test multiplies
+instead of dividing. The pixel's total count travels with the word through
+S3, S4 and S5, and it is updated exactly with the word on the bypass, halving
+included, so no adder tree lies in the loop. Its budget is derived under Sizes
+and margins.
+
+Update rule
+-----------
+
+A photon at timestamp ``t`` updates its pixel word with the slice's current
+step ``s`` as follows.
+
+1. Bin select. ``k`` is the number of boundaries ``b[j]`` with
+   ``b[j] <= t``.
+2. Halving. If ``c[k]`` is 31, every count becomes ``c[j] >> 1`` (rounded
+   down) and ``halved`` is set.
+3. Count. ``c[k]`` is incremented. The total is the sum of all counts after
+   this step.
+4. Mean test. The boundaries move only if ``c[k] * N > total``.
+5. Move. If ``k > 0``, ``b[k-1]`` becomes ``min(b[k-1] + s, t)``. If
+   ``k < N-1``, ``b[k]`` becomes ``max(b[k] - s, t + 1)``. The arithmetic is
+   13 bits wide, because ``b[k-1] + s`` can exceed 4095 before the minimum and
+   ``b[k] - s`` can fall below 0 before the maximum.
+
+The move only widens the neighbouring bins, and the moved bin keeps a width
+of at least one LSB and still contains ``t``. A step of 0 leaves the
+boundaries in place.
+
+The step is ``DEFAULT_STEP`` (256) after reset. At a group marker it halves
+(``s >> 1``) while it is greater than 1. At a frame marker it takes the
+marker's value once extraction has finished. Photons accepted before a
+marker use the old step and those after it the new one.
+
+Peak extraction
+---------------
+
+At a frame marker the slice lets the events ahead of it reach the SRAMs,
+lowers ``ev_ready`` and reads its 512 pixels in ascending local order. For
+each pixel it computes the following.
+
+* Widths. ``w[k] = b[k] - b[k-1]``, from 1 to 4096 (13 bits).
+* First return. ``i`` is the index of the smallest width, the lowest index on
+  a tie.
+* Second return. ``j`` is the index of the smallest width among the bins with
+  ``|k - i| > 1``, the lowest index on a tie.
+* Center. ``center[k] = b[k-1] + (w[k] >> 1)``, 12 bits.
+* Confidence. ``confidence[k] = (c[k] << 7) / w[k]`` in integer division,
+  which fits 12 bits since no count exceeds 31.
+* Flags. ``active`` is set when the counts do not sum to zero, and
+  ``halved`` is the word's own bit.
+
+The first read comes after the write edge of the last event accepted before
+the marker. The same pass writes the initial word back to each pixel. A
+pipelined divider accepts one division per clk_core cycle and is shared by
+both returns. Each pixel gives one result word on the ``res_`` port.
+
+
+Frame sequence and throughput
+=============================
+
+A frame runs as follows.
+
+1. The sequencer starts a frame on ``shot_sync`` once the previous frame's
+   results have all been collected. It fires the frame's shots and opens a
+   gate window after each.
+2. At the end of each gate window the sequencer reports the gate's kind to
+   the crossbar through a four-entry queue. It fires no further shot while the
+   queue is full.
+3. At the last gate of a group the crossbar places a group marker, and at the
+   last gate of the frame a frame marker, as described under Event path. The
+   configuration working copy loads in the cycle in which the frame marker is
+   placed.
+4. A frame marker at the head of a FIFO is not presented to its slice until
+   the result buffer has been drained of the previous frame.
+5. Each slice takes the frame marker, extracts its 512 pixels and then sets
+   the new step and raises ``ev_ready`` again.
+6. The collector writes the results into the result buffer. When it has all
+   2,048, the sequencer may start the next frame and the drain begins.
+7. The drain sends 2,048 words in pixel order to ``host_``, one per clk_half
+   cycle while ``host_ready`` is high, through a two-entry output buffer.
+
+Each bank of the result buffer takes one write per clk_half cycle and serves
+two slices (bank 0 slices 0 and 2, bank 1 slices 1 and 3). A slice therefore
+sends one result every second clk_half cycle, and extraction takes 2,048
+clk_core cycles plus a short pipeline latency. The drain takes 2,048 clk_half
+cycles with ``host_ready`` held high. Outside extraction each slice sustains
+one event per clk_core cycle, including runs on one pixel.
+
+Because the drain of one frame overlaps the shots of the next, a frame lasts
+the longer of its shots and the drain, plus extraction and the wait for
+``shot_sync``. A slow host lengthens frames and loses nothing. The slice
+needs no port beyond ``ev_``, ``res_``, its clocks, reset and scan.
+
+The workload run of the testbench prints ``FIGURE events_per_kcycle N``
+(events per 1,000 clk_core cycles of the slowest slice in the sustained
+window), ``FIGURE drain_cycles N`` (clk_half cycles from the first host
+transfer of a frame to the last, inclusive, with ``host_ready`` high) and
+``FIGURE extract_cycles N`` (clk_core cycles of one extraction).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 14 10
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Mode
+   * - clk_core
+     - port ``clk_core``, from the chip clock generator
+     - 8 ns
+     - 0.24 ns
+     - func
+   * - clk_half
+     - half gate output, ``-edges {1 2 5}`` of clk_core
+     - 16 ns
+     - 0.48 ns
+     - func
+   * - clk_qtr
+     - quarter gate output, ``-edges {1 2 9}`` of clk_core
+     - 32 ns
+     - 0.96 ns
+     - func
+   * - clk_pt
+     - port ``clk_pt``, a neighbour's clock
+     - 10 ns
+     - 0.30 ns
+     - func
+   * - scan_clk
+     - ports ``clk_core`` and ``clk_pt``
+     - 40 ns
+     - 1.2 ns
+     - shift
+
+Setup uncertainty is 3% of the period, and hold uncertainty is 50 ps for
+all clocks. Setup is timed at the slow corner (1.08 V, 125 C) and hold at
+the slow and fast corners, with 5% OCV.
+
+Divider and gates
+-----------------
+
+clk_core enters at the north edge and is buffered down the north channel to
+the spine center. There the divider's 2-bit counter ``div_count`` and three
+integrated clock gates of one cell (``sg13g2_slgcp_1``) are placed together.
+The half gate is enabled in the cycles where ``div_count[0]`` is 1 and the
+quarter gate where ``div_count`` is 3, so clk_half and clk_qtr are pulses of
+clk_core that rise at the end of those cycles. The third gate is always
+enabled and starts the clk_core tree, so all three trees begin at matched
+points. The clk_core logic of the top and of the slices hangs on this tree.
+
+The generated clocks are declared on the gate output pins with
+``create_generated_clock -edges {1 2 5}`` for clk_half and
+``-edges {1 2 9}`` for clk_qtr, with clk_core as the master. Both are high
+for 4 ns. Inside a slice, clk_half is declared on its ``clk_half`` port as a
+generated clock of the ``clk_core`` port with the same edges, so the slice
+times its crossings as the top does.
+
+Crossings
+---------
+
+Paths among clk_core, clk_half and clk_qtr are synchronous and fully timed,
+with no false path and no synchronizer. The capturing edge of each crossing
+follows one clk_core period after the launching edge at most, so setup is
+checked against 8 ns, and hold against the same edge. The crossings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Level
+     - Direction
+     - Signals
+   * - slice
+     - clk_core to clk_half
+     - Extractor result into the result port register.
+   * - slice
+     - clk_half to clk_core
+     - ``res_ready`` and the result port state back to the extractor.
+   * - top
+     - clk_half to clk_core
+     - Result buffer drained, to the frame-marker hold of the FIFOs.
+   * - top
+     - clk_qtr to clk_core
+     - Gate-kind queue entries and write pointer, to the crossbar.
+   * - top
+     - clk_core to clk_qtr
+     - Configuration working copy and the queue's read pointer, to the
+       sequencer.
+   * - top
+     - clk_half to clk_qtr
+     - Frame complete (all 2,048 results collected), from the collector to
+       the sequencer.
+
+clk_pt has its own tree and crosses into nothing. The three related trees are
+balanced to the same latency at each register that takes part in a crossing.
+The limits are given under Sizes and margins.
+
+
+Resets
+======
+
+``rst_n`` resets the clk_core, clk_half and clk_qtr domains of the top and of
+the four slices. ``rst_pt_n`` resets the clk_pt domain, which holds only the
+pass-through. Both are active low and asserted asynchronously. Each is
+released through a two-stage synchronizer on each clock that it resets
+(``edh_reset_sync``). The top synchronizes ``rst_n`` on clk_core, clk_half and
+clk_qtr and ``rst_pt_n`` on clk_pt. Each slice receives the ``rst_n`` pin and
+synchronizes it on its own clk_core and clk_half. In ``test_mode`` each
+synchronizer output is bypassed by the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 28 16
+
+   * - Reset
+     - Clears
+     - Keeps running
+     - Minimum low time
+   * - ``rst_n``
+     - Lane inputs, configuration, crossbar, FIFOs, sequencer, divider,
+       collector, result buffer control, slice pipelines, extractors and
+       result ports.
+     - pass-through
+     - 8 clk_core cycles (64 ns)
+   * - ``rst_pt_n``
+     - The three pass-through stages.
+     - the histogrammer
+     - 2 clk_pt cycles (20 ns)
+
+Either reset may be applied alone, in any cycle, and the other side carries
+on unchanged because clk_pt crosses into nothing.
+
+What the minimum lengths cover
+------------------------------
+
+Assertion is asynchronous, so each register with a reset clears as soon as
+the reset reaches it, whether or not its clock runs. clk_core keeps running
+through reset. clk_half and clk_qtr stop, because the counter clears and
+closes their gates, so the registers on those clocks that need a reset use
+the asynchronous clear. The pipeline valid bits of S0 to S5 and of both write
+histories clear in the same way, so an event in flight is dropped. Both ends
+of each transfer between clocks (``res_``, the gate-kind queue, the drained
+and frame-complete interlocks) lie under the same reset and clear together.
+The minimum therefore only has to exceed the reset network's delay across the
+die and the registers' minimum reset pulse width, which are a few
+nanoseconds. Each reset must be held for two periods of the slowest clock that
+it clears (clk_qtr for ``rst_n``, clk_pt for ``rst_pt_n``), which gives a wide
+margin and a length that a testbench can apply on any of those clocks. SRAM
+contents and data registers without a reset are not cleared by the pulse.
+
+When ``rst_n`` falls next to a clk_core edge, the counter clears
+asynchronously to the gate latches and a runt pulse of clk_half or clk_qtr can
+occur. It does no harm, because the control registers on those clocks are
+already held in reset and the SRAM contents are rewritten before use.
+
+Release
+-------
+
+The core reset is released at the second clk_core edge after ``rst_n`` rises,
+or at the third when ``rst_n`` rises inside the setup window of an edge. Call
+that edge R. The counter then runs from 0, so clk_half first rises at edge
+R+2 and clk_qtr at edge R+4. The clk_half domains leave reset at their second
+clk_half edge (R+4) and the clk_qtr domain at its second clk_qtr edge (R+8).
+The reset values of the interlocks keep this order harmless. The result
+buffer counts as drained, no frame is outstanding and the sequencer is idle.
+
+After each release of ``rst_n`` the initializer of each slice writes the
+initial word to all 512 pixels, which takes 512 clk_core cycles. During that
+time the slice holds ``ev_ready`` low and sends no result, so the SRAM
+contents left by power-up or by a reset during extraction are never used.
+
+The pass-through stages are reset to zero. After the release of ``rst_pt_n``
+the first word taken at ``pt_in`` reaches ``pt_out`` three clk_pt edges later.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 12 12 28
+
+   * - Mode
+     - Clocks
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+   * - func
+     - clk_core, clk_half, clk_qtr, clk_pt
+     - 0
+     - 0
+     - through the synchronizers
+   * - shift
+     - scan_clk on both clock ports
+     - 1
+     - 1
+     - from the pins, held high
+
+In mode shift the tester drives scan_clk into both ``clk_core`` and
+``clk_pt``, and each register shifts on it with no clock mux. The divider's
+three gates take ``test_mode`` as their test enable, so they pass each edge
+and clk_half and clk_qtr follow scan_clk. Every other clock gate takes
+``scan_en`` as its test enable. ``test_mode`` also switches the reset
+synchronizers to their bypass. No generated clock is declared in mode shift.
+
+The design has full scan. Chains are inserted after synthesis, and the RTL
+ties ``scan_out`` low at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Chains
+     - Top ports
+     - Registers
+   * - slice s, four chains
+     - ``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``
+     - The slice's clk_core and clk_half registers. The slice ports are
+       ``scan_in[3:0]`` and ``scan_out[3:0]``.
+   * - top, chains 16 to 18
+     - ``scan_in[18:16]``, ``scan_out[18:16]``
+     - The top's clk_core, clk_half and clk_qtr registers.
+   * - top, chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - The clk_pt registers alone (pass-through and its synchronizer).
+
+A chain that passes from one clock tree to another gets a lockup latch. No
+chain ends on a synchronizer's first stage.
+
+
+Floorplan
+=========
+
+Top
+---
+
+The slices sit in a 2x2 array around a horizontal spine that holds the top's
+logic and the result buffer. Each slice is turned so that its port pocket
+faces the spine next to the die center.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Instance
+     - Quadrant
+     - Orientation
+   * - ``u_slice0``
+     - north-west
+     - R0
+   * - ``u_slice1``
+     - north-east
+     - MY
+   * - ``u_slice2``
+     - south-west
+     - MX
+   * - ``u_slice3``
+     - south-east
+     - R180
+
+A plain channel of 40 um separates the west and east slices. The north
+channel carries the event lanes and clk_core from the north pins to the
+spine. The south channel carries the host, phase, shot and test ports. The
+channels and the margins along the die edge are placement blockages.
+
+The spine is about 430 um high. From west to east it holds the first
+pass-through stage, result bank 0, the center, result bank 1 and the third
+pass-through stage. The center holds the lane inputs, crossbar, FIFOs,
+configuration, divider, sequencer, collector and second pass-through stage.
+The result banks sit at the spine's west and east ends, clear of the slices'
+port pockets. They face their pins down into the spine's lower rows, with a
+20 um strip kept free above them.
+
+The top cannot route over the slices, so the north and south pins are placed
+at the mouths of the north and south channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - ``ev_valid[3:0]``, ``ev_data[103:0]``, ``ev_ready[3:0]``,
+       ``clk_core``, ``rst_n``
+     - 114
+   * - south
+     - ``host_valid``, ``host_data[63:0]``, ``host_ready``, ``shot_fire``,
+       ``shot_gate``, ``shot_group``, ``shot_frame``, ``shot_sync``,
+       ``phase_half``, ``phase_qtr``, ``scan_en``, ``test_mode``,
+       ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 115
+   * - west
+     - ``pt_in[73:0]``, ``clk_pt``, ``rst_pt_n``
+     - 76
+   * - east
+     - ``pt_out[73:0]``
+     - 74
+
+Slice
+-----
+
+The slice is about 1,320 x 905 um. Its four SRAMs form a pinwheel around a
+central region of about 880 x 465 um. Two lie unturned along the spine edge
+and the far edge, and two are turned 90 degrees along the side edges, so all
+four pin edges face the center. The S2 registers line the SRAM pins, and S3
+and S4 sit in the middle. In the slice's own frame (R0, spine edge south) the
+SRAMs are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - SRAM
+     - Place
+     - Orientation
+     - Pin edge faces
+   * - spine edge
+     - south edge, west end
+     - R180
+     - north
+   * - east side, turned
+     - east edge, south end
+     - R270
+     - west
+   * - far edge
+     - north edge, east end
+     - R0
+     - south
+   * - west side, turned
+     - west edge, north end
+     - R90
+     - east
+
+Beside the spine-edge SRAM, a pocket of about 415 x 220 um reaches the spine
+edge between that SRAM and the turned one. The slice's ports sit on the spine
+edge at the pocket, with their registers in it. The opposite corner of the
+same size holds cells as well.
+
+Turning an SRAM is unusual, so its pin access and grid connection are proven
+first by routing one slice's SRAM nets through detailed routing. If the turned
+SRAMs cannot be routed clean, the slice falls back to two unturned rows of two
+SRAMs facing a middle band (about 1,425 x 870 um, with a 40 um port
+corridor). The die then grows to about 2,890 x 2,180 um (1.33:1), and the
+aspect stands as a miss with that cause.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Level
+     - Signals
+     - Power
+   * - slice
+     - Metal1 to Metal5
+     - Metal5 straps, TopMetal1 supply pins
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal2 over the whole die
+
+
+Power
+=====
+
+Inside a slice, Metal5 straps run along the turned SRAMs' Metal4 supply pins,
+which lie horizontally once the SRAM is turned, and cross the unturned SRAMs'
+vertical ones. TopMetal1 straps over the whole slice are its supply pins. At
+the top, TopMetal2 straps over the whole die join the slices' TopMetal1 pins.
+The spine's rows and the result banks are strapped up to the TopMetal2 grid.
+
+Static IR drop is limited to 3% per rail for a slice's cells. Because the
+drops of the two levels add, the limit is shared out as 2.0% inside a slice
+and 1.0% at the top. A project script holds the grid's current density to the
+DC limits of the technology LEF.
+
+
+Sizes and margins
+=================
+
+Area and outline
+----------------
+
+The macro footprints are 685.49 x 219.77 um for the 512x32 SRAM and
+784.48 x 336.46 um for the 1024x64 SRAM (kit LEF). The SRAMs take
+16 x 150,650 um2 + 2 x 263,946 um2 = 2.94 mm2.
+
+Utilization is standard-cell area over the core area less macro footprints,
+channels and margins, per level, at the start of placement. It starts at 62%
+at both levels, and cells are estimated at about 16 um2 each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Slice
+     - Top
+   * - cells
+     - 23,000 x 16 um2 = 0.37 mm2
+     - 22,000 x 16 um2 = 0.35 mm2
+   * - placeable area needed at 62%
+     - 0.59 mm2
+     - 0.57 mm2
+   * - placeable area planned
+     - 1,320 x 905 um less 0.603 mm2 of SRAM = 0.592 mm2
+     - spine 2,680 x 430 um less 0.528 mm2 of banks and 0.031 mm2 of free
+       strips = 0.593 mm2
+
+The die is two slices and a channel wide (2,680 um) and two slices and the
+spine high (2,240 um). With the edge margins it is about 2,700 x 2,300 um,
+an aspect of 1.17:1 and 6.2 mm2, within the chip's 7 mm2 allocation.
+
+SRAM read path
+--------------
+
+The read of the 512x32 SRAM binds the slice. The figures are from the kit's
+slow-corner Liberty (1.08 V, 125 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - clock to ``A_DOUT``, lightest load and sharpest clock slew of the table
+     - 6.56
+   * - OCV derate on it (5%)
+     - 0.33
+   * - setup of the S2 scan flop
+     - 0.30
+   * - setup uncertainty
+     - 0.24
+   * - total
+     - 7.43
+   * - left of the 8 ns period
+     - 0.57
+
+At a clock slew of about 0.19 ns the table gives 6.62 ns, which leaves about
+0.51 ns. The S2 register therefore sits at the output pins with no logic
+between, and each SRAM clock pin arrives no later than its S2 registers. The
+same Liberty gives the SRAM inputs a setup of about -0.7 ns and a hold of
+about 0.85 ns, so each SRAM input needs hold repair at the slow corner too.
+An early SRAM clock also eases that hold.
+
+Same-pixel loop budget
+----------------------
+
+The loop must close in the 8 ns period less the setup uncertainty, 7.76 ns,
+which includes the S5 register's clock-to-output and setup. An estimate from
+the kit's slow-corner Liberty puts it at about 21 cell levels and 7.4 ns,
+which leaves about 0.36 ns. The flat form and the carried total are what make
+it fit, and S3, S4 and S5 are placed together in the slice's central region.
+Placed timing at the slow corner reports the loop.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Limit
+     - Value
+   * - insertion delay of each functional clock, at each slice
+     - 5.1 ns or less
+   * - skew within a slice
+     - 0.5 ns
+   * - skew across the block
+     - 0.8 ns
+   * - clk_half and clk_qtr against clk_core at crossing registers
+     - within 0.4 ns
+   * - SRAM clock pin against its S2 registers
+     - 0 to 0.2 ns early
+
+The SRAMs are on the slice's clk_core tree and count in its skew. Each slice
+balances its clk_core and clk_half trees to the same delay from their ports,
+and the top delivers both ports with the same latency, so the crossing match
+holds inside the slices. The insertion delay is estimated near 3 ns.
+
+
+Planned and measured size
+=========================
+
+The cell counts, areas and outline above are planned figures. The trial
+synthesis will correct the cell estimate, and the outline and spine are then
+set from it, keeping the starting utilization at each level, an aspect near
+1.2:1 and the die within the allocation. Measured counts are recorded in the size record once the
+design has been synthesized.
