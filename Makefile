@@ -1,0 +1,99 @@
+LEVEL ?= slice
+BUILD ?= build/$(LEVEL)
+
+# cores for one run, pinned so that runs repeat
+CPUS ?= 9-14
+THREADS ?= 6
+PIN_CPUS = taskset -c $(CPUS)
+
+include flow/$(LEVEL)/config.mk
+include tools/tools.mk
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# memories last among the libraries
+SYNTH_LIBS := $(SLOW_CELLS) \
+  $(filter-out %RM_IHPSG13%,$(ADDITIONAL_SLOW_LIBS)) \
+  $(filter %RM_IHPSG13%,$(ADDITIONAL_SLOW_LIBS))
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
+SYNTH_DIR ?= $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+FLOW = $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) $(FLOW_ARGS)
+RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place timing picture route sram_trial abstract check_floorplan early clean
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(VERILOG_FILES) $(SDC_FILE) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+	awk -f tools/cell_count.awk $(SYNTH_DIR)/$(DESIGN_NAME).cells.txt
+
+# layout stages; each starts from the stage before it
+floorplan: $(NETLIST)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) $(KEEP_SYNTH) floorplan
+
+place:
+	rm -f $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_*
+	$(FLOW) $(KEEP_SYNTH) place
+	$(PIN_CPUS) env RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl \
+	  > $(BUILD)/write_def.log 2>&1
+
+# placed timing at the slow corner, with ideal clocks
+timing:
+	$(PIN_CPUS) env RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
+	  flow/$(LEVEL)/report_placed.tcl > $(BUILD)/placed_timing.rpt 2>&1
+	grep '^placed:' $(BUILD)/placed_timing.rpt
+
+route:
+	$(FLOW) $(KEEP_SYNTH) route
+
+# routing trial of the turned SRAMs on the slice floorplan
+TRIAL_ARGS = BUILD=build/trial DESIGN_NAME=edh_slice_trial VERILOG_FILES=flow/slice/sram_trial.sv
+
+sram_trial:
+	$(MAKE) $(TRIAL_ARGS) floorplan
+	$(MAKE) $(TRIAL_ARGS) place
+	$(MAKE) $(TRIAL_ARGS) route
+	$(PIN_CPUS) env RESULTS_DIR=$(CURDIR)/build/trial/results/ihp-sg13g2/edh_slice_trial/base \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/slice/check_trial.tcl \
+	  > build/trial/check_trial.log; status=$$?; cat build/trial/check_trial.log; exit $$status
+
+# views of the placed block for the level above, one corner a session
+abstract:
+	mkdir -p $(BUILD)/views
+	grep -v set_driving_cell $(SDC_FILE) > $(BUILD)/views/abstract.sdc
+	for corner in slow typ fast; do \
+	  $(PIN_CPUS) env RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(CURDIR)/$(BUILD)/views VIEW_CORNER=$$corner \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/common/abstract.tcl \
+	    > $(BUILD)/views/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# small picture of the placed layout for the run records
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_FILE=runs/$(DESIGN_NAME)_placed.png \
+	  PICTURE_RESOLUTION=2.5 openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+
+check_floorplan:
+	python3 tests/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def \
+	  --config flow/$(LEVEL)/config.mk --lef $(TECH_LEF) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
+
+early:
+	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR)

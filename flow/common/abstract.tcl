@@ -1,0 +1,28 @@
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+
+# one corner a session, or the fast view takes the slow clock to output
+set cells [dict get {
+  slow sg13g2_stdcell_slow_1p08V_125C
+  typ  sg13g2_stdcell_typ_1p20V_25C
+  fast sg13g2_stdcell_fast_1p32V_m40C
+} $corner]
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/$cells.lib
+foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
+  read_liberty $lib
+}
+
+read_db $::env(RESULTS_DIR)/3_place.odb
+set design [[ord::get_db_block] getName]
+
+# driving cells left out, since the model would count them into every arc
+read_sdc $views/abstract.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+# the top's tree drives the clock ports, so the model keeps no source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}

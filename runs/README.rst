@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run of the slice that decided something has a record beside this file. Slack
+is in ns at the slow corner with 5% OCV and the specification's uncertainty;
+placed figures are read with ideal clocks. Area is standard-cell area in um2.
+A dash means that the stage was not reached or the figure not read.
+
+=================== ============== ============ ========= ========= ========== ===== ========= ===================
+run                 stage reached  WNS          TNS       hold      overflow   DRC   area      record
+=================== ============== ============ ========= ========= ========== ===== ========= ===================
+sram_trial          detailed route 1.142 (cts)  0.000     0.070     0          0     150,873   ``sram_trial.rst``
+slice_place_1       placement      0.003        0.000     0.000     0.100 (gp) -     249,859   ``slice_place.rst``
+slice_place_2       placement      -0.026       -0.026    0.000     0.100 (gp) -     249,549   ``slice_place.rst``
+top_place_0         placement      0.021        0.000     0.130     -          -     -         ``top_place.rst``
+top_place_1         placement      -1.013       -129.17   -0.212    -          -     -         ``top_place.rst``
+top_place_2         placement      -2.722       -4.344    -0.213    -          -     -         ``top_place.rst``
+top_place_3         placement      2.052        0.000     -0.026    0.095 (gp) -     257,941   ``top_place.rst``
+=================== ============== ============ ========= ========= ========== ===== ========= ===================
+
+The overflow of a placed run is the global placer's final overflow; that of the
+trial is the global router's.
