@@ -1,8 +1,71 @@
 include = "signoff/edh_top.limits.toml"
 design = "design.json"
 
+[vars]
+slice_views = "build/slice/views"
+
+[files]
+synth = "build/top/synth/edh_top.v"
+def = "build/top/results/ihp-sg13g2/edh_top/base/6_final.def"
+gds = "build/top/results/ihp-sg13g2/edh_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edh_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edh_top_shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "edh_slice"
+lef = "$slice_views/edh_slice.lef"
+gds = "build/slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
+lib = { slow = "$slice_views/edh_slice_slow.lib", typical = "$slice_views/edh_slice_typ.lib", fast = "$slice_views/edh_slice_fast.lib" }
+
+# the project's own budgets for the ports that the specification leaves open
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the top's chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_pt_n"]
+modes = ["func"]
+reason = "both resets assert at once and are released through a two-stage synchronizer on each clock, the slices' inside the slices"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_pt_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset pins past the synchronizers, and the tester holds them high during shift"

@@ -1,0 +1,50 @@
+export DESIGN_NAME = edh_top
+export DESIGN_NICKNAME = edh_top
+export PLATFORM = ihp-sg13g2
+
+# design
+export VERILOG_FILES = rtl/edh_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/top/*.sv)
+export SDC_FILE = constraints/edh_top_func.sdc
+export SYNTH_BLACKBOXES = edh_slice
+
+# macros
+# The slice's own views are used once its abstract has been written; until then a placeholder of its outline.
+SLICE_VIEWS = $(if $(wildcard build/slice/views/edh_slice.lef),build/slice/views,build/top/stub)
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(SLICE_VIEWS)/edh_slice.lef
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(wildcard $(SLICE_VIEWS)/edh_slice.gds)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(wildcard $(SLICE_VIEWS)/edh_slice_slow*.lib)
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(wildcard $(SLICE_VIEWS)/edh_slice_fast*.lib)
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(wildcard $(SLICE_VIEWS)/edh_slice_typ*.lib)
+export CORNERS = slow fast
+export LOAD_ADDITIONAL_FILES = 0
+
+# floorplan
+export DIE_AREA = 0 0 2780.64 2241.96
+export CORE_AREA = 10 10 2770.64 2231.96
+export MAKE_TRACKS = flow/common/tracks.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/top/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export IO_CONSTRAINTS = flow/top/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PDN_TCL = flow/top/pdn.tcl
+
+# place
+export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/top/scan_stitch.tcl
+export POST_RESIZE_TCL = flow/top/place_repair.tcl
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# route
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = flow/common/fastroute.tcl
