@@ -8,6 +8,7 @@ PIN_CPUS = taskset -c $(CPUS)
 
 include flow/$(LEVEL)/config.mk
 include tools/tools.mk
+include flow/top/top.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -28,7 +29,7 @@ FLOW = $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place timing picture route sram_trial abstract check_floorplan early clean
+.PHONY: synth floorplan place timing picture route sram_trial abstract check_floorplan check_placed early ci ci_function ci_flow clean
 
 # synthesis
 synth: $(NETLIST)
@@ -87,13 +88,32 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_FILE=runs/$(DESIGN_NAME)_placed.png \
 	  PICTURE_RESOLUTION=2.5 openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 
-check_floorplan:
-	python3 tests/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def \
-	  --config flow/$(LEVEL)/config.mk --lef $(TECH_LEF) \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(ADDITIONAL_LEFS))
+check_floorplan: check_floorplan_level
+
+# legal macros and a joined grid on the placed design
+check_placed:
+	$(PIN_CPUS) env RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) \
+	  flow/common/check_placed.tcl > $(BUILD)/check_placed.log 2>&1; status=$$?; \
+	  grep '^placed:' $(BUILD)/check_placed.log; exit $$status
 
 early:
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
+
+# continuous integration: the README's test command
+CI_OUT = build/ci
+
+ci: ci_function ci_flow
+
+ci_function:
+	mkdir -p $(CI_OUT)
+	signoff run signoff/edh_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/edh_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+
+ci_flow:
+	$(MAKE) LEVEL=slice synth floorplan place timing abstract check_placed check_floorplan early
+	python3 tests/check_slack.py --level slice --report build/slice/placed_timing.rpt --clocks clk_core clk_half
+	$(MAKE) LEVEL=top synth floorplan place placed_timing check_placed check_floorplan early
+	python3 tests/check_slack.py --level top --report build/top/placed_timing.rpt --clocks clk_core clk_half clk_qtr clk_pt
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR)

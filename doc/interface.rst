@@ -225,13 +225,13 @@ Slice ports
      - in
      - 1
      - clk_core
-     - 5.0 ns in
+     - 4.0 ns in
      - The FIFO offers a slice event word.
    * - ``ev_data``
      - in
      - 24
      - clk_core
-     - 5.0 ns in
+     - 4.0 ns in
      - Slice event word.
    * - ``ev_ready``
      - out
@@ -243,19 +243,19 @@ Slice ports
      - out
      - 1
      - clk_half
-     - 5.0 ns out
+     - 10.0 ns out
      - A result word is on ``res_data``. From a register.
    * - ``res_data``
      - out
      - 62
      - clk_half
-     - 5.0 ns out
+     - 10.0 ns out
      - Slice result word. From registers.
    * - ``res_ready``
      - in
      - 1
      - clk_half
-     - 5.0 ns in
+     - 8.0 ns in
      - The collector takes the word.
    * - ``scan_en``
      - in
@@ -283,16 +283,18 @@ Slice ports
      - Chain outputs. Tied low in the RTL, stitched after synthesis.
 
 The slice registers every functional port. The top's side of each boundary
-path carries the FIFO read or the collector's arbitration and the wire from
-the spine center, so it takes 5.0 ns, and the slice keeps 2.76 ns of the
-clk_core period after the setup uncertainty. The clk_core window also bounds
-the clk_half ports, because ``res_ready`` is captured on clk_core inside the
-slice.
+path carries the FIFO read mux or the collector's arbitration and the wire
+from the spine center. The event inputs give the top 4.0 ns and ``ev_ready``
+5.0 ns of the clk_core period. On clk_half the result outputs give the top
+10.0 ns of the 16 ns period, and ``res_ready``, which enables all of the
+slice's result registers, is split evenly at 8.0 ns.
 
 ``ev_ready`` is low while the slice is in reset, while the initializer runs
 after each release, and from the cycle after a frame marker is taken
-until extraction has finished. Otherwise it is high, and the slice takes one
-word per cycle. The slice sends 512 results per frame, one per pixel in
+until the 512th result has entered the slice's eight-entry result queue.
+Otherwise it is high, and the slice takes one word per cycle. Up to eight
+results can therefore still be on their way to ``res_`` when events of the
+next frame are taken, which cannot change them. The slice sends 512 results per frame, one per pixel in
 ascending local order, and it can send one every second clk_half cycle.
 ``res_ready`` may be low in any cycle, and the slice then holds its word.
 

@@ -602,7 +602,7 @@ channel carries the event lanes and clk_core from the north pins to the
 spine. The south channel carries the host, phase, shot and test ports. The
 channels and the margins along the die edge are placement blockages.
 
-The spine is about 430 um high. From west to east it holds the first
+The spine is 415 um high. From west to east it holds the first
 pass-through stage, result bank 0, the center, result bank 1 and the third
 pass-through stage. The center holds the lane inputs, crossbar, FIFOs,
 configuration, divider, sequencer, collector and second pass-through stage.
@@ -640,8 +640,8 @@ at the mouths of the north and south channels.
 Slice
 -----
 
-The slice is about 1,320 x 905 um. Its four SRAMs form a pinwheel around a
-central region of about 880 x 465 um. Two lie unturned along the spine edge
+The slice is 1,254.72 x 835.38 um. Its four SRAMs form a pinwheel around a
+central region of about 720 x 395 um. Two lie unturned along the spine edge
 and the far edge, and two are turned 90 degrees along the side edges, so all
 four pin edges face the center. The S2 registers line the SRAM pins, and S3
 and S4 sit in the middle. In the slice's own frame (R0, spine edge south) the
@@ -672,10 +672,14 @@ SRAMs are placed as follows.
      - R90
      - east
 
-Beside the spine-edge SRAM, a pocket of about 415 x 220 um reaches the spine
-edge between that SRAM and the turned one. The slice's ports sit on the spine
-edge at the pocket, with their registers in it. The opposite corner of the
-same size holds cells as well.
+Beside the spine-edge SRAM, a pocket of about 310 x 150 um reaches the spine
+edge below the east turned SRAM. The slice's ports sit on the spine edge at
+the pocket, with their registers in it. The opposite corner holds cells as
+well. Because the slice is lower than an unturned SRAM's depth plus a turned
+SRAM's length (905 um), the spine-edge SRAM and the east turned SRAM share a
+band of height, so they are kept apart in x. A 40 um channel is left between
+each turned SRAM's pin edge and the end of the unturned SRAM that it faces, so
+the pins in that stretch reach the center.
 
 Turning an SRAM is unusual, so its pin access and grid connection are proven
 first by routing one slice's SRAM nets through detailed routing. If the turned
@@ -728,8 +732,12 @@ The macro footprints are 685.49 x 219.77 um for the 512x32 SRAM and
 16 x 150,650 um2 + 2 x 263,946 um2 = 2.94 mm2.
 
 Utilization is standard-cell area over the core area less macro footprints,
-channels and margins, per level, at the start of placement. It starts at 62%
-at both levels, and cells are estimated at about 16 um2 each.
+their halos, channels and margins, per level, at the start of placement. It
+starts at 62% at both levels.
+
+The plan estimated 23,000 cells for a slice and 22,000 for the top, about
+16 um2 each. Synthesis gives far less (the size record has the counts at every
+``NUM_BINS``), so the outline is set from the measured cell area instead.
 
 .. list-table::
    :header-rows: 1
@@ -738,20 +746,32 @@ at both levels, and cells are estimated at about 16 um2 each.
    * - Item
      - Slice
      - Top
-   * - cells
-     - 23,000 x 16 um2 = 0.37 mm2
-     - 22,000 x 16 um2 = 0.35 mm2
+   * - cells after synthesis (``NUM_BINS = 8``)
+     - 10,389, 0.196 mm2
+     - about 13,070, 0.21 mm2
+   * - cell area at the start of placement, scan flops and repair buffers
+       included
+     - 0.250 mm2
+     - 0.262 mm2
    * - placeable area needed at 62%
-     - 0.59 mm2
-     - 0.57 mm2
-   * - placeable area planned
-     - 1,320 x 905 um less 0.603 mm2 of SRAM = 0.592 mm2
-     - spine 2,680 x 430 um less 0.528 mm2 of banks and 0.031 mm2 of free
-       strips = 0.593 mm2
+     - 0.403 mm2
+     - 0.422 mm2
+   * - placeable area of the outline
+     - 1,254.72 x 835.38 um less the SRAMs, their halos and channels
+       = 0.402 mm2
+     - spine 2,549 x 415 um less the banks, their halos and the free strips
+       = about 0.42 mm2
 
-The die is two slices and a channel wide (2,680 um) and two slices and the
-spine high (2,240 um). With the edge margins it is about 2,700 x 2,300 um,
-an aspect of 1.17:1 and 6.2 mm2, within the chip's 7 mm2 allocation.
+Two conditions fix the slice's outline. Its area less the SRAMs must hold the
+cells at 62%, and the die, two slices and the 40 um channel wide and two slices
+and the spine high, must come near 1.2:1. The slice's area is then about
+1.05 mm2, and the aspect condition gives a width of 1.2 times its height plus
+246 um, so the slice is 1,254.72 x 835.38 um (the widths are whole sites and
+the heights whole rows). The spine is set by the banks (336.46 um), the 20 um
+strip above them and the rows of bank logic below, and its height of 415 um
+puts the top's cells at 62%. The die is 2,569.44 x 2,105.76 um with 10 um
+edge margins, an aspect of 1.22:1 and 5.41 mm2, within the chip's 7 mm2
+allocation.
 
 SRAM read path
 --------------
@@ -824,8 +844,9 @@ holds inside the slices. The insertion delay is estimated near 3 ns.
 Planned and measured size
 =========================
 
-The cell counts, areas and outline above are planned figures. The trial
-synthesis will correct the cell estimate, and the outline and spine are then
-set from it, keeping the starting utilization at each level, an aspect near
-1.2:1 and the die within the allocation. Measured counts are recorded in the size record once the
-design has been synthesized.
+The plan's cell estimates (23,000 for a slice, 22,000 for the top, about
+114,000 placed) are more than twice what synthesis gives at the largest
+allowed ``NUM_BINS``. Nothing is added to reach them and no function is cut.
+The slice is therefore bounded by its four SRAMs rather than by its logic, and
+the outline above is derived from the measured cell area. The size record
+gives the count at each ``NUM_BINS`` with the run that made it.

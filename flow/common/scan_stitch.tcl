@@ -256,3 +256,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan: chain $chain of [expr {[llength $members] + ($chain == $chains - 1 ? [llength $half] : 0)}] flops"
 }
 puts "scan: $stitched flops stitched, [llength $first_stages] synchronizer pairs kept together"
+
+# new chain cells onto the supply nets
+global_connect

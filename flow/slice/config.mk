@@ -13,8 +13,8 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan
-export DIE_AREA = 0 0 1360.32 910.98
-export CORE_AREA = 0 0 1360.32 910.98
+export DIE_AREA = 0 0 1254.72 835.38
+export CORE_AREA = 0 0 1254.72 835.38
 export MAKE_TRACKS = flow/common/tracks.tcl
 export FASTROUTE_TCL = flow/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl

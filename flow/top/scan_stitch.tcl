@@ -187,3 +187,6 @@ foreach {chain segments} $chains {
   puts "scan: chain $chain of $count flops"
 }
 puts "scan: $latches lockup latches"
+
+# new chain cells onto the supply nets
+global_connect
