@@ -25,3 +25,5 @@ tool_versions:
 	@$(OPENROAD_EXE) -version
 	@poppy --version
 	@eqcheck --version
+
+include tools/equivalence.mk
