@@ -112,8 +112,10 @@ ci_function:
 ci_flow:
 	$(MAKE) LEVEL=slice synth floorplan place timing abstract check_placed check_floorplan early
 	python3 tests/check_slack.py --level slice --report build/slice/placed_timing.rpt --clocks clk_core clk_half
+	$(MAKE) LEVEL=slice equivalence
 	$(MAKE) LEVEL=top synth floorplan place placed_timing check_placed check_floorplan early
 	python3 tests/check_slack.py --level top --report build/top/placed_timing.rpt --clocks clk_core clk_half clk_qtr clk_pt
+	$(MAKE) LEVEL=top equivalence
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR)

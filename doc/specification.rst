@@ -602,7 +602,7 @@ channel carries the event lanes and clk_core from the north pins to the
 spine. The south channel carries the host, phase, shot and test ports. The
 channels and the margins along the die edge are placement blockages.
 
-The spine is 415 um high. From west to east it holds the first
+The spine is 406 um high. From west to east it holds the first
 pass-through stage, result bank 0, the center, result bank 1 and the third
 pass-through stage. The center holds the lane inputs, crossbar, FIFOs,
 configuration, divider, sequencer, collector and second pass-through stage.
@@ -759,8 +759,8 @@ The plan estimated 23,000 cells for a slice and 22,000 for the top, about
    * - placeable area of the outline
      - 1,254.72 x 835.38 um less the SRAMs, their halos and channels
        = 0.402 mm2
-     - spine 2,549 x 415 um less the banks, their halos and the free strips
-       = about 0.42 mm2
+     - spine 2,549 x 406 um less the banks, their halos and the free strips
+       = 0.418 mm2
 
 Two conditions fix the slice's outline. Its area less the SRAMs must hold the
 cells at 62%, and the die, two slices and the 40 um channel wide and two slices
@@ -768,9 +768,9 @@ and the spine high, must come near 1.2:1. The slice's area is then about
 1.05 mm2, and the aspect condition gives a width of 1.2 times its height plus
 246 um, so the slice is 1,254.72 x 835.38 um (the widths are whole sites and
 the heights whole rows). The spine is set by the banks (336.46 um), the 20 um
-strip above them and the rows of bank logic below, and its height of 415 um
-puts the top's cells at 62%. The die is 2,569.44 x 2,105.76 um with 10 um
-edge margins, an aspect of 1.22:1 and 5.41 mm2, within the chip's 7 mm2
+strip above them and the rows of bank logic below, and its height of 406 um
+puts the top's cells at 62.6%. The die is 2,569.44 x 2,096.76 um with 10 um
+edge margins, an aspect of 1.23:1 and 5.39 mm2, within the chip's 7 mm2
 allocation.
 
 SRAM read path

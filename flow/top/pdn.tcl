@@ -13,7 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whose own TopMetal1 straps are their supply pins.
 define_pdn_grid -name top_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+# Each pair of TopMetal1 straps stands 5 um apart, and one pair lands in the middle of the 40 um channel
+# between west and east slices: across the slices only these straps join the TopMetal2 straps over the
+# north and south slices to those over the spine, for both supplies.
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width 2.2 -spacing 5.0 -pitch 75.6 -offset 60.4
 add_pdn_stripe -grid top_grid -layer TopMetal2 -width 6.0 -pitch 50.4 -offset 25.2
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
