@@ -262,7 +262,7 @@ module edh_event_pipeline
 
   // every bin at least one LSB wide
   always_ff @(posedge clk) begin
-    if (s5_write) begin
+    if (rst_n && s5_write) begin
       assert (s5_word[11:0] != 12'd0);
       for (int k = 1; k < NUM_BINS - 1; k++) begin
         assert (s5_word[12*k +: 12] > s5_word[12*(k-1) +: 12]);
