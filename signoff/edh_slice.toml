@@ -78,3 +78,6 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers are bypassed and the tester holds rst_n released while it shifts"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
