@@ -103,8 +103,8 @@ checks by their make targets.
      - medium
      - Each SRAM clock pin arrives no later than its S2 registers, 0 to
        0.2 ns early, within the slice's skew limit.
-     - ``make place LEVEL=slice`` reports the SRAM read path with ideal
-       clocks. The slice's timing after the clock tree, with the SRAM-to-S2
+     - ``make place timing LEVEL=slice`` reports the SRAM read path with
+       ideal clocks (+0.51 ns in run slice_place_3). The slice's timing after the clock tree, with the SRAM-to-S2
        paths reported, and the skew script cover the clock arrival. That run
        belongs to the clock tree stage and is not yet made.
    * - 10
@@ -113,8 +113,8 @@ checks by their make targets.
      - low
      - The pixel's total count travels with the word, so no adder tree lies
        in the loop, and the loop is computed flat.
-     - ``make place LEVEL=slice`` and ``make place LEVEL=top``, placed timing
-       at the slow corner with the loop reported.
+     - ``make place timing LEVEL=slice``, placed timing at the slow corner
+       with the loop reported (+0.64 ns in run slice_place_3).
 
 The review found no fault in the event and pixel word fields, the result
 buffer's write rate, the drain with a two-entry buffer, the divider's
