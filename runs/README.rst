@@ -18,6 +18,7 @@ top_place_2         placement      -2.722       -4.344    -0.213    -          -
 top_place_3         placement      2.052        0.000     -0.026    0.095 (gp) -     257,941   ``top_place.rst``
 slice_place_3       placement      0.075        0.000     -0.000    -          -     256,291   ``outline.rst``
 top_place_4         placement      2.054        0.000     -0.086    -          -     259,525   ``outline.rst``
+slice_route_trial   detailed route 0.65         0.000     -0.37     -          0     -         ``slice_route_trial.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
