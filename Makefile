@@ -6,7 +6,12 @@ CPUS ?= 9-14
 THREADS ?= 6
 PIN_CPUS = taskset -c $(CPUS)
 
+# The CI targets run each level in a make of its own, so that no level's
+# exported flow settings reach the other's.
+CI_GOALS = ci ci_function ci_flow
+ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 include flow/$(LEVEL)/config.mk
+endif
 include tools/tools.mk
 include flow/top/top.mk
 
