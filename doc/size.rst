@@ -32,7 +32,11 @@ Setting
 
 No setting reaches the estimate. ``NUM_BINS = 8`` comes nearest, with 10,389
 cells, which is 45% of it, and it is the plan's own value. The slice is therefore
-bounded by its four SRAMs rather than by its logic. At the start of placement the
-cells (scan flops and repair buffers included, 249,500 um2) take 39% of the
-slice's area less its SRAMs, where the plan assumed 62%; the run records give the
-figures.
+bounded by its four SRAMs rather than by its logic. On the plan's outline of
+1,360.32 x 910.98 um the cells (scan flops and repair buffers included,
+249,500 um2) took 42% of the slice's area less its SRAMs and halos, so the
+outline was set from this size instead: 1,254.72 x 835.38 um, where they take
+62% (run records ``slice_place_3`` and ``outline.rst``).
+
+The top synthesizes to 13,009 standard cells (209,218 um2, 2,385 registers)
+with the slices as black boxes, against the estimate of 22,000.
