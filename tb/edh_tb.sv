@@ -340,6 +340,14 @@ module edh_tb;
       end
       stream_for_slice(lane, 30);
     end
+
+    // 29 hits a frame in the middle of each initial bin, one pixel per bin
+    // a count that ends between 28 and 31 tells a halving at 31 from one fired early
+    for (int lane = 0; lane < 4; lane++)
+      for (int bin = 0; bin < NUM_BINS; bin++)
+        for (int i = 0; i < ((gate < 5) ? 4 : 3); i++)
+          push_photon(lane, pixel_of(lane, 100 + bin), 256 + 512 * bin);
+
     if (frame == 0 && gate == 1)
       write_config(REG_INITIAL_STEP, 4095);
     if (frame == 1 && gate == 1)
@@ -412,6 +420,12 @@ module edh_tb;
   function automatic void after_gate(int frame, int gate);
     if (test_name == "config" && frame == 0 && gate == 7)
       write_config(REG_SHOT_PERIOD, 20);
+
+    // next frame's photons queued right behind the frame's last end-of-gate word
+    if (test_name == "same_pixel" && gate == shots_in_frame(shot_config) - 1)
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 8; i++)
+          push_photon(lane, pixel_of(lane, 200 + 3 * i), 300 + 450 * i);
   endfunction
 
   function automatic void open_gate();
