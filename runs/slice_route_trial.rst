@@ -43,6 +43,20 @@ within the slice. The early SRAM clock is also what leaves the write inputs
 0.85 ns. The clock tree stage must hang the SRAM clock pins on the register
 tree (or delay their branch) and repair SRAM input hold with margin.
 
+Second attempt
+--------------
+
+In a second run the SRAM clock pins were taken off the clock net before the
+tree was built and hung afterwards on a new buffer beside the leaf buffer of
+their S2 registers (a script in the tree step's hooks, not kept in the flow).
+The gap between the SRAM clock and the registers fell from 0.87 ns to 0.29 ns
+(``g_sram[0]`` B_CLK at 0.66 ns, ``s5_word`` at 0.95 ns), routing stayed at 0
+violations and setup at +0.40 ns. The flow's own hold repair reported +0.10 ns
+at global routing, but the extracted read above still gave -0.48 ns at
+``g_sram[2]`` B_DIN. That difference between the flow's estimate and the
+extracted parasitics was not explained in this run, so the clock tree stage
+must read SRAM input hold on extracted parasitics before it is trusted.
+
 Not checked
 -----------
 
