@@ -10,6 +10,16 @@ create_generated_clock -name clk_half -source [get_ports clk_core] -edges {1 2 5
 set_clock_uncertainty -setup 0.48 [get_clocks clk_half]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_half]
 
+# core and half crossings
+# The two clock ports are fed by separate trees in the top, which delivers them
+# to every slice within 0.15 ns of each other, its own OCV included. The result
+# port's crossings carry that difference on top of their own uncertainty, in
+# both directions, so no slice layout depends on how the top is clocked.
+set_clock_uncertainty -from clk_core -to clk_half -setup 0.63
+set_clock_uncertainty -from clk_core -to clk_half -hold 0.20
+set_clock_uncertainty -from clk_half -to clk_core -setup 0.63
+set_clock_uncertainty -from clk_half -to clk_core -hold 0.20
+
 # variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
