@@ -182,7 +182,8 @@ proc free_output {port} {
   return $net
 }
 
-proc scan_input {port} {
+# each scan input gets a buffer at its pin, as every other input has
+proc scan_input {port chain} {
   set block $::scan::block
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -190,7 +191,14 @@ proc scan_input {port} {
     set net [odb::dbNet_create $block $port]
     $bterm connect $net
   }
-  return $net
+  set buffer [odb::dbInst_create $block [$::scan::db findMaster sg13g2_buf_1] scan_in_buffer_$chain]
+  set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffered
 }
 
 proc place_beside {new inst} {
@@ -200,7 +208,7 @@ proc place_beside {new inst} {
 
 set stitched 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set previous [scan_input scan_in\[$chain\]]
+  set previous [scan_input scan_in\[$chain\] $chain]
   set members [lindex $segments $chain]
 
   # the clk_half segment, then a latch that holds its last bit for the
@@ -216,7 +224,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] scan_lockup_$chain]
       set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie_$chain]
       set release [odb::dbNet_create $block scan_lockup_release_$chain]
-      set held [odb::dbNet_create $block scan_lockup_$chain]
+      set held [odb::dbNet_create $block scan_lockup_held_$chain]
       [$tie findITerm L_HI] connect $release
       [$latch findITerm RESET_B] connect $release
       [$latch findITerm D] connect $previous

@@ -84,7 +84,7 @@ proc ::top_scan::lockup {previous last index} {
   set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] top_scan_lockup_$index]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] top_scan_lockup_tie_$index]
   set release [odb::dbNet_create $block top_scan_lockup_release_$index]
-  set held [odb::dbNet_create $block top_scan_lockup_$index]
+  set held [odb::dbNet_create $block top_scan_lockup_held_$index]
   [$tie findITerm L_HI] connect $release
   [$latch findITerm RESET_B] connect $release
   [$latch findITerm D] connect $previous
@@ -147,6 +147,15 @@ set latches 0
 foreach {chain segments} $chains {
   set previous [::top_scan::port_net scan_in\[$chain\]]
   set last {}
+
+  # an input buffer at the pin, as every other input has
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] top_scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  set previous [odb::dbNet_create $block top_scan_in_buffered_$chain]
+  [$buffer findITerm X] connect $previous
+  set box [[$block findBTerm scan_in\[$chain\]] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   set count 0
   foreach segment $segments {
     if {![llength $segment]} {

@@ -1,0 +1,2 @@
+source flow/slice/sram_clock_attach.tcl
+source flow/common/post_cts.tcl
