@@ -34,7 +34,7 @@ FLOW = $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place timing picture route sram_trial abstract check_floorplan check_placed early ci ci_function ci_flow clean
+.PHONY: synth floorplan place timing picture route finish parasitics sram_trial abstract check_floorplan check_placed early ci ci_function ci_flow clean
 
 # synthesis
 synth: $(NETLIST)
@@ -67,6 +67,10 @@ timing:
 route:
 	$(FLOW) $(KEEP_SYNTH) route
 
+# fill, final database, DEF, netlist and GDS
+finish:
+	$(FLOW) $(KEEP_SYNTH) finish
+
 # routing trial of the turned SRAMs on the slice floorplan
 TRIAL_ARGS = BUILD=build/trial DESIGN_NAME=edh_slice_trial VERILOG_FILES=flow/slice/sram_trial.sv
 
@@ -78,12 +82,19 @@ sram_trial:
 	  $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/slice/check_trial.tcl \
 	  > build/trial/check_trial.log; status=$$?; cat build/trial/check_trial.log; exit $$status
 
-# views of the placed block for the level above, one corner a session
+# views of the routed block for the level above, one corner a session, on the
+# parasitics that sign-off extracts
+SPEF_DIR ?= $(BUILD)/signoff_parasitics/parasitics
+
+parasitics:
+	signoff run signoff/$(DESIGN_NAME).toml --only parasitics --out $(BUILD)/signoff_parasitics
+
 abstract:
 	mkdir -p $(BUILD)/views
 	grep -v set_driving_cell $(SDC_FILE) > $(BUILD)/views/abstract.sdc
+	cp $(RESULTS)/6_final.gds $(BUILD)/views/$(DESIGN_NAME).gds
 	for corner in slow typ fast; do \
-	  $(PIN_CPUS) env RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(CURDIR)/$(BUILD)/views VIEW_CORNER=$$corner \
+	  $(PIN_CPUS) env RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(CURDIR)/$(BUILD)/views VIEW_CORNER=$$corner SPEF_DIR=$(CURDIR)/$(SPEF_DIR) \
 	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/common/abstract.tcl \
 	    > $(BUILD)/views/abstract_$$corner.log 2>&1 || exit 1; \
 	done

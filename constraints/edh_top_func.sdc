@@ -26,9 +26,12 @@ set_clock_uncertainty -setup 0.30 [get_clocks clk_pt]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_pt]
 
 # test pins
-# Scan shift and the reset bypass are timed in the shift mode, so both test pins are held low here.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift and the reset bypass are timed in the shift mode, so sign-off holds both test pins low here. The
+# layout flow leaves them free, so that the shift paths get hold repair along with the functional ones.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -12,13 +12,16 @@ foreach lib $::env(ADDITIONAL_[string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 set design [[ord::get_db_block] getName]
 
 # driving cells left out, since the model would count them into every arc
+set ::clock_tree_built 1
 read_sdc $views/abstract.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# parasitics of the sign-off extraction at this corner
+read_spef $::env(SPEF_DIR)/[string map {sg13g2_stdcell_ {}} $cells].spef
 
 # the top's tree drives the clock ports, so the model keeps no source latency
 set_clock_latency -source 0 [all_clocks]

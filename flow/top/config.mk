@@ -44,7 +44,16 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# clock tree
+# The tree builder reads the slices' own insertion delay from their timing views.
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/post_cts.tcl
+
 # route
+export PRE_GLOBAL_ROUTE_TCL = flow/top/block_antennas.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = flow/common/fastroute.tcl
