@@ -1,0 +1,12 @@
+#!/usr/bin/env bash
+# usage: simulate.sh FILELIST TOP
+# Compiles and runs a gate-level bench in the current folder, in four states.
+set -euo pipefail
+listing=$1
+top=$2
+
+# The kit's cell models carry zero-delay specify blocks, which are left out.
+# The SRAM models are taken in their functional form.
+exec poppy sim -f "$listing" --top "$top" \
+  --timescale 1ns/10ps -nospecify +define+FUNCTIONAL \
+  --threads "${SIMULATION_THREADS:-2}" --seed "${SIMULATION_SEED:-1}"
