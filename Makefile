@@ -115,6 +115,44 @@ check_placed:
 early:
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
 
+# gate-level checks: scan shift, and the resets from an unknown state
+GATES ?= $(BUILD)/gates
+GATE_ODB ?= $(RESULTS)/6_final.odb
+SLICE_GATES ?= build/slice/gates/edh_slice.v
+GATE_NETLISTS_slice = $(GATES)/edh_slice.v
+GATE_NETLISTS_top = $(GATES)/edh_top.v $(SLICE_GATES)
+GATE_NETLISTS ?= $(GATE_NETLISTS_$(LEVEL))
+GATE_CHECK = $(PIN_CPUS) python3
+
+.PHONY: gate_netlist scan_shift scan_shift_bad four_state four_state_bad
+
+gate_netlist:
+	mkdir -p $(GATES)
+	printf 'read_db %s\nwrite_verilog %s\n' $(GATE_ODB) $(GATES)/$(DESIGN_NAME).v > $(GATES)/write_netlist.tcl
+	$(PIN_CPUS) $(OPENROAD_EXE) -exit -no_init $(GATES)/write_netlist.tcl > $(GATES)/write_netlist.log 2>&1
+
+scan_shift:
+	$(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) --out $(GATES)/scan_shift $(GATE_NETLISTS)
+
+# each broken copy must fail the check itself (exit 1), not merely fail to run
+scan_shift_bad:
+	for fault in cut swap enable; do \
+	  $(GATE_CHECK) tests/break_chain.py --level $(LEVEL) --fault $$fault \
+	    --out $(GATES)/scan_shift_$$fault/netlist.v $(GATE_NETLISTS) || exit 1; \
+	  status=0; $(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) --out $(GATES)/scan_shift_$$fault \
+	    $(GATES)/scan_shift_$$fault/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "scan_shift_bad: $$fault gave exit $$status, 1 expected"; exit 1; }; \
+	done
+
+four_state:
+	$(GATE_CHECK) tests/four_state.py --level $(LEVEL) --out $(GATES)/four_state $(GATE_NETLISTS)
+
+four_state_bad:
+	$(GATE_CHECK) tests/break_reset.py --level $(LEVEL) --out $(GATES)/four_state_bad/netlist.v $(firstword $(GATE_NETLISTS))
+	status=0; $(GATE_CHECK) tests/four_state.py --level $(LEVEL) --out $(GATES)/four_state_bad \
+	  $(GATES)/four_state_bad/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
+	[ $$status -eq 1 ] || { echo "four_state_bad: exit $$status, 1 expected"; exit 1; }
+
 # continuous integration: the README's test command
 CI_OUT = build/ci
 

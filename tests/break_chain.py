@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Write a copy of a netlist with one scan chain broken at its middle flop.
+
+usage: break_chain.py --level slice|top --fault cut|swap|enable --out BROKEN NETLIST [NETLIST ...]
+
+The first netlist is the one copied, the others are read as scan_shift.py reads them.
+  cut     the middle flop's scan data pin is tied low, so the chain stops in front of it
+  swap    the middle flops of two neighbouring chains exchange their scan data nets
+  enable  the middle flop's scan enable is tied low, so it captures its functional input
+          while the others shift; only the simulation can see this one"""
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+
+DEFAULT_CHAIN = {"slice": 3, "top": 18}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", choices=sorted(DEFAULT_CHAIN), required=True)
+    parser.add_argument("--fault", choices=("cut", "swap", "enable"), required=True)
+    parser.add_argument("--chain", type=int, help="chain to break (3 at the slice, 18 at the top if not given)")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("netlists", nargs="+", type=Path)
+    arguments = parser.parse_args()
+
+    library = netlist.read_library(netlist.cell_files() + sorted(netlist.SRAM_MODELS.glob("RM_IHPSG13_*_bist.v")))
+    modules, chains, problems = netlist.check_chains(arguments.level, arguments.netlists, library)
+    if problems:
+        raise netlist.NetlistError(f"the netlist is broken already: {problems[0]}")
+    module = {"slice": "edh_slice", "top": "edh_top"}[arguments.level]
+    index = DEFAULT_CHAIN[arguments.level] if arguments.chain is None else arguments.chain
+    if not 0 < index < len(chains):
+        raise netlist.NetlistError(f"no chain {index} with a neighbour below it")
+
+    def middle(chain):
+        if not chain.flops:
+            raise netlist.NetlistError(f"chain {chain.index} has no flop of its own in {arguments.netlists[0]}")
+        return chain.flops[len(chain.flops) // 2]
+
+    text = arguments.netlists[0].read_text()
+    target = middle(chains[index])
+    if arguments.fault == "cut":
+        text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
+        text = netlist.connect(text, target, "SCD", "broken_chain_low")
+        change = f"{target}: SCD tied low"
+    elif arguments.fault == "enable":
+        text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
+        text = netlist.connect(text, target, "SCE", "broken_chain_low")
+        change = f"{target}: SCE tied low"
+    else:
+        other = middle(chains[index - 1])
+        start, end = netlist.pin_text(text, target, "SCD")
+        target_net = text[start:end]
+        start, end = netlist.pin_text(text, other, "SCD")
+        other_net = text[start:end]
+        text = netlist.connect(text, target, "SCD", other_net)
+        text = netlist.connect(text, other, "SCD", target_net)
+        change = f"{target} (chain {index}) and {other} (chain {index - 1}): SCD nets exchanged"
+
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    arguments.out.write_text(text)
+    print(f"break_chain: {change}, written to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(netlist.catch(main))
