@@ -29,7 +29,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_pt]
 # Scan shift and the reset bypass are timed in the shift mode, so sign-off holds both test pins low here. The
 # layout flow leaves them free, so that the shift paths get hold repair along with the functional ones.
 if {[info exists ::env(SIGNOFF_MODE)]} {
+  # every scan flop takes its functional input
   set_case_analysis 0 [get_ports scan_en]
+  # the divider gates run and the resets pass their synchronisers
   set_case_analysis 0 [get_ports test_mode]
 }
 

@@ -29,6 +29,13 @@ lef = "$slice_views/edh_slice.lef"
 gds = "build/slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
 lib = { slow = "$slice_views/edh_slice_slow.lib", typical = "$slice_views/edh_slice_typ.lib", fast = "$slice_views/edh_slice_fast.lib" }
 
+# The shift clock reaches the clk_pt pin as a clock of its own, held to the limits of scan_clk.
+[[timing.clock]]
+name = "scan_pt_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 # the project's own budgets for the ports that the specification leaves open
 [[timing.port]]
 name = "scan_*"

@@ -26,6 +26,8 @@ read_spef $::env(SPEF_DIR)/[string map {sg13g2_stdcell_ {}} $cells].spef
 # the top's tree drives the clock ports, so the model keeps no source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+# Detail is kept within 5 um of the edge, so the top reaches the pins, which the
+# slice's edge rails would shut in if every used layer were closed whole.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -edge_detail 5 $views/$design.lef
 }

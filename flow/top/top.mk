@@ -1,7 +1,7 @@
 CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 LEVEL_LEFS = $(TECH_LEF) $(CELL_LEF) $(ADDITIONAL_LEFS)
 
-.PHONY: floorplan_def check_floorplan_level placed_timing top_picture
+.PHONY: floorplan_def check_floorplan_level placed_timing top_picture routed_picture
 
 # the floorplan as a DEF, for the utilization at the start of placement
 floorplan_def:
@@ -24,3 +24,9 @@ top_picture:
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS)" DEF_FILE=$(RESULTS)/3_place.def \
 	  IMAGE_FILE=$(CURDIR)/$(BUILD)/$(DESIGN_NAME)_placed.png \
 	  openroad -exit -no_init flow/top/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# picture of the routed design for the run records
+routed_picture:
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS)" DEF_FILE=$(RESULTS)/6_final.def \
+	  IMAGE_FILE=$(CURDIR)/runs/$(DESIGN_NAME)_routed.png \
+	  openroad -exit -no_init flow/top/picture.tcl > $(BUILD)/routed_picture.log 2>&1
