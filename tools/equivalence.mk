@@ -1,4 +1,5 @@
-# equivalence of the placed netlist, scan flops and chains included, with the RTL
+# equivalence of the final netlist (the placed one before routing), scan flops and chains included, with the RTL
+EQUIVALENCE_STAGE ?= 6_final
 EQUIVALENCE_CLOCKS_slice = clk_core clk_half
 EQUIVALENCE_CLOCKS_top = clk_core clk_pt
 EQUIVALENCE_RESETS_slice = rst_n
@@ -10,7 +11,7 @@ EQUIVALENCE_THREADS ?= 4
 define run_equivalence
 	$(PIN_CPUS) env EQUIVALENCE_DIR='$(BUILD)/$(2)' \
 	  EQUIVALENCE_TOP='$(DESIGN_NAME)' \
-	  EQUIVALENCE_ODB='$(RESULTS)/3_place.odb' \
+	  EQUIVALENCE_ODB='$(RESULTS)/$(EQUIVALENCE_STAGE).odb' \
 	  EQUIVALENCE_SOURCES='$(VERILOG_FILES) $(foreach module,$(SYNTH_BLACKBOXES),$(wildcard rtl/*/$(module).sv))' \
 	  EQUIVALENCE_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
 	  EQUIVALENCE_LIBS='$(SLOW_CELLS) $(foreach library,$(ADDITIONAL_SLOW_LIBS),$(if $(findstring /sg13g2_sram/,$(library)),$(library)))' \

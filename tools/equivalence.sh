@@ -16,7 +16,7 @@ for name in OPENROAD_EXE EQUIVALENCE_DIR EQUIVALENCE_TOP EQUIVALENCE_ODB EQUIVAL
   fi
 done
 if [ ! -f "$EQUIVALENCE_ODB" ]; then
-  echo "equivalence: no placed database $EQUIVALENCE_ODB" >&2
+  echo "equivalence: no database $EQUIVALENCE_ODB" >&2
   exit 2
 fi
 repository=$(pwd)
@@ -27,7 +27,7 @@ work=$(realpath -m "$EQUIVALENCE_DIR")
 rm -rf "$work"
 mkdir -p "$work/inputs"
 
-# placed netlist, macros and partitions as instances
+# netlist, macros and partitions as instances
 cat > "$work/write_netlist.tcl" <<'EOF'
 read_db $::env(EQUIVALENCE_ODB)
 write_verilog $::env(EQUIVALENCE_NETLIST)
