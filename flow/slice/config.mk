@@ -36,7 +36,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/slice/sram_clock_detach.tcl
+export PRE_CTS_TCL = flow/common/sram_clock_detach.tcl
 export POST_CTS_TCL = flow/slice/post_cts.tcl
 
 # routing

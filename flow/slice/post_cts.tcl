@@ -1,2 +1,3 @@
-source flow/slice/sram_clock_attach.tcl
+source flow/common/sram_clock_attach.tcl
+source flow/slice/clock_match.tcl
 source flow/common/post_cts.tcl

@@ -49,7 +49,8 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/post_cts.tcl
+export PRE_CTS_TCL = flow/common/sram_clock_detach.tcl
+export POST_CTS_TCL = flow/top/post_cts.tcl
 
 # route
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
