@@ -8,7 +8,7 @@ PIN_CPUS = taskset -c $(CPUS)
 
 # The CI targets run each level in a make of its own, so that no level's
 # exported flow settings reach the other's.
-CI_GOALS = ci ci_function ci_flow
+CI_GOALS = ci ci_function ci_flow signoff
 ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 include flow/$(LEVEL)/config.mk
 endif
@@ -34,7 +34,7 @@ FLOW = $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place timing picture route finish parasitics sram_trial abstract check_floorplan check_placed early ci ci_function ci_flow clean
+.PHONY: synth floorplan place timing picture route finish parasitics sram_trial abstract check_floorplan check_placed early ci ci_function ci_flow signoff clean
 
 # synthesis
 synth: $(NETLIST)
@@ -153,6 +153,46 @@ four_state_bad:
 	  $(GATES)/four_state_bad/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
 	[ $$status -eq 1 ] || { echo "four_state_bad: exit $$status, 1 expected"; exit 1; }
 
+# flat timing of the whole hierarchy on sign-off's final netlists and parasitics,
+# one session for each mode and corner, and the reports made from it
+FLAT_DIR ?= build/flat
+FLAT_TOP ?= $(SIGNOFF_RUNS)/edh_top
+FLAT_SLICE ?= $(SIGNOFF_RUNS)/edh_slice
+FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/layout/final.v
+FLAT_TOP_SPEF_DIR ?= $(FLAT_TOP)/parasitics
+FLAT_SLICE_SPEF_DIR ?= $(FLAT_SLICE)/parasitics
+# the cell Liberty that the layout flow and sign-off read
+FLAT_CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
+DELIVERABLES ?= runs/deliverables.rst
+
+.PHONY: flat_timing clock_report clock_report_bad deliverable_table
+
+flat_timing:
+	mkdir -p $(FLAT_DIR)
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  rm -f $(FLAT_DIR)/$${mode}_$$corner.tsv; \
+	  $(PIN_CPUS) env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TSV=$(FLAT_DIR)/$${mode}_$$corner.tsv \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) SLICE_SPEF_DIR=$(FLAT_SLICE_SPEF_DIR) CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/top/flat_timing.tcl \
+	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { echo "flat_timing: $$mode at $$corner failed"; exit 1; }; \
+	done; done
+
+clock_report:
+	python3 tests/clock_report.py $(FLAT_RUNS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --out $(FLAT_DIR)/clock_report.txt
+
+# a slice whose clk_core registers spread by 0.65 ns must fail the report itself (exit 1)
+clock_report_bad:
+	status=0; python3 tests/clock_report.py tests/cases/flat_timing_skew_over.tsv --modes func --corners slow || status=$$?; \
+	[ $$status -eq 1 ] || { echo "clock_report_bad: exit $$status, 1 expected"; exit 1; }
+
+deliverable_table:
+	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES)
+
 # continuous integration: the README's test command
 CI_OUT = build/ci
 
@@ -160,16 +200,36 @@ ci: ci_function ci_flow
 
 ci_function:
 	mkdir -p $(CI_OUT)
-	signoff run signoff/edh_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
-	signoff run signoff/edh_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/edh_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice_function
+	signoff run signoff/edh_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 
+# Both levels go through detailed routing. Sign-off's routing and slack checks
+# fail on a router violation or a negative slack that signoff/pending does not
+# list, and the routed netlists are proved equal to the RTL.
 ci_flow:
-	$(MAKE) LEVEL=slice synth floorplan place timing abstract check_placed check_floorplan early
-	python3 tests/check_slack.py --level slice --report build/slice/placed_timing.rpt --clocks clk_core clk_half
+	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
+	signoff run signoff/edh_slice.toml --only routing,slack --out $(CI_OUT)/slice_layout
 	$(MAKE) LEVEL=slice equivalence
-	$(MAKE) LEVEL=top synth floorplan place placed_timing check_placed check_floorplan early
-	python3 tests/check_slack.py --level top --report build/top/placed_timing.rpt --clocks clk_core clk_half clk_qtr clk_pt
+	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
+	signoff run signoff/edh_top.toml --only routing,slack --out $(CI_OUT)/top_layout
 	$(MAKE) LEVEL=top equivalence
+
+# every level from the RTL to GDS, each sign-off run whole, and the project's
+# own checks on the final netlists and layouts
+SIGNOFF_RUNS = build/signoff
+SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
+
+signoff:
+	mkdir -p $(SIGNOFF_RUNS)
+	rm -f $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
+	signoff run signoff/edh_slice.toml || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=slice equivalence gate_netlist scan_shift four_state || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
+	signoff run signoff/edh_top.toml || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR)
