@@ -333,7 +333,11 @@ Type codes
      - FRAME
      - Taken and dropped.
      - Frame marker.
-   * - 5 to 7
+   * - 5
+     - START
+     - Reserved. Taken and dropped.
+     - Frame-start marker.
+   * - 6, 7
      - reserved
      - Taken and dropped.
      - Never.
@@ -364,33 +368,48 @@ Lane word
 
 A photon of pixel ``p`` goes to slice ``p[1:0]`` with local index
 ``p[10:2]``. Each lane sends exactly one end-of-gate word after the last
-photon of each gate window, also when it had no photon in that window. After
-its end-of-gate word a lane takes no further word from its skid stage until
-the gate completes. Its ``ev_ready`` falls once the skid stage is full.
+photon of each gate window, also when it had no photon in that window. A lane
+that has taken an end-of-gate word while the frame is open takes no further
+word until the gate completes: its ``ev_ready`` is low from the edge that took
+the word until the edge after the gate completes. Photons and end-of-gate
+words taken while the frame is closed are dropped, and the lanes stay ready
+for them. The frame window, the exact ``ev_ready`` rule and the longest gap
+that a TDC lane may leave within a gate are given in the specification (Event
+path).
 
 Slice event word
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 20 38
+   :widths: 12 22 18 18 30
 
    * - Bits
      - Photon
      - Group marker
      - Frame marker
+     - Frame-start marker
    * - [23:15]
      - Local pixel, 0 to 511.
+     - 0
      - 0
      - 0
    * - [14:3]
      - Timestamp.
      - 0
-     - Initial step of the next frame.
+     - 0
+     - Initial step of the frame.
    * - [2:0]
      - 0
      - 3
      - 4
+     - 5
+
+Each frame reaches a slice as a frame-start marker, the frame's photons with
+a group marker at the end of each group but the last, and a frame marker.
+The frame-start marker sets the slice's step, each group marker halves it
+(down to 1), and the frame marker starts the extraction and leaves the step
+unchanged.
 
 Host word and slice result word
 -------------------------------
@@ -431,9 +450,12 @@ Configuration registers
 
 A CONFIG word on lane 0 writes the 12-bit value to the register at its
 address. Writes to other addresses are ignored, and there is no read-back.
-The registers feed a working copy, which loads in the cycle in which the
-crossbar places a frame marker. The first frame after reset runs on the reset
-values.
+The registers feed a working copy, which loads when the sequencer starts a
+frame, one clk_qtr cycle before the frame's first ``shot_fire``. A frame runs
+on the registers as they stand at its start, so the first frame after reset
+runs on the configuration written before it, and reset values for registers
+that were not written. The edge at which a write starts to count is given in
+the specification (Frame sequence and throughput, Frame start).
 
 .. list-table::
    :header-rows: 1
@@ -468,17 +490,19 @@ values.
    * - 5
      - ``initial_step``
      - 256
-     - Step of the next frame, carried in the frame marker.
+     - Step of the frame, carried in the frame-start marker.
 
 
 Shot timing
 ===========
 
-The sequencer is idle after reset. When it samples ``shot_sync`` high at a
-clk_qtr edge while idle and no frame is outstanding, ``shot_fire`` and
-``shot_frame`` are high in the clk_qtr cycle that begins at that edge. A frame
-is outstanding from its first shot until the collector has received all 2,048
-of its results. None is outstanding after reset.
+The sequencer is idle after reset. It starts a frame at a clk_qtr edge at
+which it samples ``shot_sync`` high while it is idle, no frame is outstanding
+and the lanes have been quiet for ``QUIET_CYCLES`` (specification, Event
+path). ``shot_fire`` and ``shot_frame`` are then high in the clk_qtr cycle
+that begins at the next clk_qtr edge. A frame is outstanding from its first
+shot until the collector has received all 2,048 of its results. None is
+outstanding after reset.
 
 If ``shot_fire`` is high in clk_qtr cycle n, ``shot_gate`` is high from cycle
 n + ``gate_delay`` for ``gate_length`` cycles, but not in cycle
@@ -488,10 +512,12 @@ shots, and ``shot_group`` is high with the first ``shot_fire`` of each group.
 After the frame's last gate window the sequencer waits for the frame's
 results and then for ``shot_sync`` again.
 
-At the end of each gate window the sequencer queues the gate's kind for the
-crossbar. The queue has four entries. A shot is fired only while the queue
-has room for its gate, so ``shot_fire`` is delayed when the lanes fall behind
-by four gates, and the next shot counts from the delayed fire.
+At the start of a frame, and at the end of each gate window, the sequencer
+queues an entry for the crossbar (frame start, or the gate's kind). The queue
+has four entries, and the crossbar takes a frame-start entry at once. A shot
+is fired only while the queue has room for its gate, so ``shot_fire`` is
+delayed when the lanes fall behind by four gates, and the next shot counts
+from the delayed fire.
 
 
 Result stream
@@ -588,15 +614,17 @@ is released.
      - After release
    * - ``ev_ready[3:0]``
      - Low from the moment ``rst_n`` falls.
-     - High from edge R+1. Configuration words and photons are taken from
-       then on.
+     - High from edge R+1. Configuration words are processed from then on.
+       Photons and end-of-gate words are dropped until the first frame
+       opens.
    * - ``host_valid``
      - Low.
      - Low until the first frame after reset has been collected.
    * - ``shot_*`` outputs
      - Low.
-     - Low until the sequencer starts a frame on ``shot_sync``, at the
-       earliest after the clk_qtr domain leaves reset at edge R+8.
+     - Low until the sequencer starts a frame on ``shot_sync``. The quiet
+       count starts from zero at R, so ``shot_fire`` rises at edge R+72 at
+       the earliest.
    * - ``phase_half``, ``phase_qtr``
      - Low.
      - ``phase_half`` is first high in the cycle that ends at edge R+2,
@@ -612,9 +640,9 @@ is released.
      - Low until the first extraction.
 
 No port takes a transfer while the logic behind it is in reset. The TDC lanes
-must be reset with ``rst_n`` or send no end-of-gate word for a gate opened
-before it, because such a word would be counted against the first gate after
-the reset.
+need not be reset with ``rst_n``. The words that they still deliver for a gate
+opened before the reset are dropped, because the frame is closed and the
+first frame starts only after the lanes have been quiet.
 
 
 Where requests meet
@@ -635,20 +663,28 @@ Where requests meet
        initializer never read and write one address at one edge, and the
        extractor's first read follows the last event's write.
    * - Several lanes into one FIFO in one cycle
-     - The FIFO takes the photons in lane order, lane 0 first, as far as it
-       has room. The others stay at their lane heads for a later cycle, and
-       order within a lane is kept. Lane order can hold a higher lane back
-       until the lower lanes reach their end-of-gate words.
+     - The FIFO takes all of them in lane order, lane 0 first. The lanes are
+       ready only while every FIFO has room for every word in flight, so a
+       photon never waits for room. Photons therefore enter each FIFO in the
+       order in which the ports took them, by clk_core cycle and within a
+       cycle by lane index, lowest first.
    * - Marker and photons into one FIFO in one cycle
      - Never. All four lanes are held at the end-of-gate barrier in the cycle
-       in which the marker is written. The marker is written in the first
-       cycle in which all four FIFOs have room, and the lanes are released in
-       the next.
+       in which a group or frame marker is written, and a frame-start marker
+       is written while the frame is closed, when no photon reaches a FIFO.
+       A group or frame marker is written in the first cycle in which all
+       four FIFOs have room.
    * - Configuration write against frame start
-     - A CONFIG word that lane 0 sends ahead of its end-of-gate word of a
-       frame's last gate takes effect at that frame's marker. One sent after
-       it takes effect at the next frame marker. Of two writes to one
-       register before a marker, the later counts.
+     - A CONFIG word that lane 0 takes at or before the clk_qtr edge at
+       which the sequencer starts a frame applies to that frame, and one
+       taken after that edge to the next frame, for every register alike
+       (specification, Frame start). Of two writes to one register before a
+       start, the later counts.
+   * - Words of an old gate against a frame start
+     - Photons and end-of-gate words taken while the frame is closed are
+       dropped, and a frame starts only after the lanes have been quiet for
+       ``QUIET_CYCLES`` (specification, Event path), so no word of a gate
+       opened before a reset enters a frame.
    * - Result bank read against write
      - Cannot meet. A frame marker reaches the slices only after the drain of
        the previous frame, so a bank is never written while it is drained.
@@ -661,7 +697,8 @@ Where requests meet
      - Not presented to the slice until the last word of the previous frame
        has been taken by the host.
    * - Same-pixel photons on different lanes
-     - Their relative order is free, and so is the histogram that results.
+     - Applied in the order in which the ports took them: by clk_core cycle,
+       and within a cycle lane 0 first.
    * - ``rst_n`` during an ``ev_`` transfer
      - ``ev_ready`` falls at once. Words already taken and not yet written to
        a slice SRAM are lost. Whether a word offered at the edge where

@@ -52,17 +52,19 @@ parameter ``NUM_BINS`` (bins per pixel) defaults to 8 in the RTL. Values from
    * - lane input
      - top
      - clk_core
-     - Two-entry skid stage per lane. Decodes the 3-bit type.
+     - Head register per lane. Decodes the 3-bit type and drops the words
+       that the frame window or the type excludes.
    * - configuration
      - top
      - clk_core
      - Registers written by configuration words on lane 0. The working copy
-       loads when a frame marker is placed.
+       loads when the sequencer starts a frame.
    * - event crossbar
      - top
      - clk_core
-     - Routes photons to the four slice FIFOs by ``pixel[1:0]`` and places
-       group and frame markers.
+     - Routes photons to the four slice FIFOs by ``pixel[1:0]``, places
+       frame-start, group and frame markers, keeps the frame window and
+       counts the quiet cycles of the lanes.
    * - slice FIFO
      - top
      - clk_core
@@ -72,7 +74,8 @@ parameter ``NUM_BINS`` (bins per pixel) defaults to 8 in the RTL. Values from
      - top
      - clk_qtr
      - Shot, gate, group and frame timing to the laser driver and the TDCs.
-       Tells the crossbar which gate ends a group or a frame.
+       Tells the crossbar when a frame starts and which gate ends a group or
+       a frame.
    * - clock divider
      - top
      - clk_core
@@ -118,19 +121,119 @@ Event path
 Four TDC lanes deliver 26-bit words with a pixel index, a 12-bit timestamp
 (250 ps LSB) and a type. A photon of pixel ``p`` goes to slice ``p[1:0]`` at
 local index ``p[10:2]``, so the neighbouring pixels of a bright spot spread
-their load over all four slices. The crossbar moves the photons from the lane
-heads into the slice FIFOs, and each FIFO presents one word per cycle to its
-slice. Configuration words arrive in band on lane 0.
+their load over all four slices. Each lane input holds a word that its port
+has taken in a head register, and the crossbar writes the photons of all four
+heads into the slice FIFOs in the cycle after they were taken. Each FIFO
+presents one word per cycle to its slice. Configuration words arrive in band
+on lane 0.
 
-Each lane sends an end-of-gate word after the last photon of each gate window
-and then holds until the gate completes. A gate completes when all four lanes
-have sent its end-of-gate word and the sequencer has reported the gate's kind
-(plain, group end or frame end). For a group end the crossbar writes a group
-marker into all four FIFOs, and for a frame end a frame marker. The lanes are
-released in the next cycle. A step change or a frame end therefore falls at
-an exact point of the event stream, even while full FIFOs hold the lanes back.
-The frame marker carries the initial step of the next frame, so the slice
-needs no configuration port.
+Gates and markers
+-----------------
+
+Each lane sends an end-of-gate word after the last photon of each gate
+window. A lane that has taken an end-of-gate word takes nothing more until the
+gate completes, so its ``ev_ready`` is low from the edge that took the word. A
+gate completes when all four lanes have sent its end-of-gate word and the
+sequencer has reported the gate's kind (plain, group end or frame end). For a
+group end the crossbar writes a group marker into all four FIFOs, and for a
+frame end a frame marker. The lanes' heads are cleared at the edge at which
+the gate completes, and ``ev_ready`` rises again at the next edge. A step
+change or a frame end therefore falls at an exact point of the event stream,
+even while full FIFOs hold the lanes back.
+
+When the sequencer starts a frame, it reports a frame-start entry ahead of
+the frame's first gate. The crossbar answers it without waiting for
+end-of-gate words. At one clk_core edge it loads the configuration working
+copy and writes a frame-start marker, which carries the working copy's initial
+step, into all four FIFOs. The FIFOs are empty then, because every slice has
+taken the previous frame marker before the previous frame's results were
+collected, and nothing enters a FIFO while the frame is closed. An assertion in
+the FIFO checks this. The slice takes its step from the frame-start marker, so
+it needs no configuration port.
+
+Frame window
+------------
+
+The crossbar keeps a frame-open state, which is closed after reset. The frame
+opens at the edge at which the frame-start marker is written and closes at the
+edge at which the frame marker is written. A photon or end-of-gate word that a
+lane port takes at the end of a cycle in which the frame is closed is dropped,
+and the lanes stay ready for such words. Configuration words on lane 0 are
+processed whether the frame is open or closed.
+
+A TDC lane that still has words of a gate to deliver must present the next
+one within 32 clk_core cycles of the previous transfer while its ``ev_ready``
+is high. The crossbar counts the clk_core edges since a photon or end-of-gate
+word was last taken at any lane port, up to ``QUIET_CYCLES`` = 64, twice that
+gap. Reset clears the count, and configuration words and reserved codes do not
+touch it. The sequencer starts a frame only at a clk_qtr edge at which the
+count has reached 64, that is, when no photon or end-of-gate word was taken at
+the 64 clk_core edges before it. After a reset of the block alone, the words
+that the TDCs still deliver for a gate opened before the reset are therefore
+dropped before the first frame opens, and no lane can carry an end-of-gate
+word of an old gate into a new frame.
+
+Lane ready rule
+---------------
+
+A lane is ready only while every slice FIFO has room for every word that can
+be in flight towards it, so a photon never waits in a lane for FIFO room and
+is written into its FIFO one clk_core edge after its port took it.
+``ev_ready`` is a register. Its value for cycle n+1 is decided in cycle n from
+the FIFO levels of cycle n, which count every write up to the edge that starts
+cycle n. No read is credited, because a slice may hold its ``ev_ready`` low
+(initializer, extraction). The words that can still reach one FIFO after that
+count are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Word of one lane
+     - Written at the end of cycle
+     - Words
+   * - In the head register in cycle n
+     - n
+     - 1
+   * - Taken at the end of cycle n, under the ``ev_ready`` of cycle n
+     - n+1
+     - 1
+   * - Taken at the end of cycle n+1, under the value being decided
+     - n+2
+     - 1
+
+Each lane can therefore have three words in flight, and the four lanes 12,
+all of which can go to one FIFO. Markers add none, because a group or frame
+marker is written only while every lane waits at its end-of-gate word with
+``ev_ready`` low, and a frame-start marker only into empty FIFOs while the
+frame is closed. With 16 entries per FIFO a lane may be ready only while
+every FIFO holds at most 16 - 12 = 4 words. Out of reset, ``ev_ready`` of a
+lane is high in cycle n+1 exactly when one of these holds in cycle n:
+
+* the frame is closed,
+* every FIFO holds at most 4 words, the lane's head holds no end-of-gate word
+  and its port is not taking one.
+
+The decision uses only registers and the type of the word at the lane's own
+port, so no long path leads into ``ev_ready``. An assertion in each FIFO
+checks that no write finds it full.
+
+Photons enter each FIFO in the order in which the ports took them: by
+clk_core cycle, and within a cycle by lane index, lowest first. Photons of
+one pixel are applied in that order, and the markers fall at the gate
+boundaries that the end-of-gate words give.
+
+When lane i sends only pixels of slice i, one word per cycle, each FIFO is
+written once and read once per cycle. A word written at an edge is read at the
+next, so each FIFO holds one word, well below the limit of 4, and every slice
+takes one event per clk_core cycle outside extraction. Traffic that sends
+more than one photon per cycle to one slice slows every lane. Once that
+slice's FIFO holds more than 4 words, all four lanes stop, also those whose
+photons go to other slices, and they are ready again only as the busy slice
+drains its FIFO to 4 words. With lanes 0 and 1 both on slice 0 and lanes 2
+and 3 on slices 2 and 3, every lane runs at about half a word per cycle. Each
+lane also loses one cycle at the end of every gate, because ``ev_ready`` rises
+only at the edge after the gate completes.
 
 
 Slice event pipeline
@@ -261,10 +364,12 @@ The move only widens the neighbouring bins, and the moved bin keeps a width
 of at least one LSB and still contains ``t``. A step of 0 leaves the
 boundaries in place.
 
-The step is ``DEFAULT_STEP`` (256) after reset. At a group marker it halves
-(``s >> 1``) while it is greater than 1. At a frame marker it takes the
-marker's value once extraction has finished. Photons accepted before a
-marker use the old step and those after it the new one.
+The step is ``DEFAULT_STEP`` (256) after reset. A frame-start marker sets it
+to the marker's value, and each group marker halves it (``s >> 1``) while it
+is greater than 1. A frame marker leaves it unchanged. Photons accepted before
+a marker use the old step and those after it the new one. A frame-start
+marker that lies behind a frame marker waits in the FIFO while the slice
+extracts, with ``ev_ready`` low, so it never overtakes the extraction.
 
 Peak extraction
 ---------------
@@ -295,31 +400,78 @@ Frame sequence and throughput
 
 A frame runs as follows.
 
-1. The sequencer starts a frame on ``shot_sync`` once the previous frame's
-   results have all been collected. It fires the frame's shots and opens a
-   gate window after each.
-2. At the end of each gate window the sequencer reports the gate's kind to
-   the crossbar through a four-entry queue. It fires no further shot while the
-   queue is full.
-3. At the last gate of a group the crossbar places a group marker, and at the
+1. The sequencer starts a frame at a clk_qtr edge at which ``shot_sync`` is
+   high, the previous frame's results have all been collected and the lanes
+   have been quiet for ``QUIET_CYCLES`` (Event path). It writes a frame-start
+   entry into the gate-kind queue.
+2. Two clk_core edges later the crossbar loads the configuration working
+   copy, writes the frame-start marker into the four FIFOs and opens the
+   frame.
+3. The first shot fires one clk_qtr cycle after the start. The sequencer
+   fires the frame's shots and opens a gate window after each.
+4. At the end of each gate window the sequencer reports the gate's kind to
+   the crossbar through the same four-entry queue. It fires no further shot
+   while the queue is full.
+5. At the last gate of a group the crossbar places a group marker, and at the
    last gate of the frame a frame marker, as described under Event path. The
-   configuration working copy loads in the cycle in which the frame marker is
-   placed.
-4. A frame marker at the head of a FIFO is not presented to its slice until
+   frame marker closes the frame.
+6. A frame marker at the head of a FIFO is not presented to its slice until
    the result buffer has been drained of the previous frame.
-5. Each slice takes the frame marker, extracts its 512 pixels and then sets
-   the new step and raises ``ev_ready`` again.
-6. The collector writes the results into the result buffer. When it has all
+7. Each slice takes the frame marker, extracts its 512 pixels and raises
+   ``ev_ready`` again. Its step stays as it was until the next frame-start
+   marker.
+8. The collector writes the results into the result buffer. When it has all
    2,048, the sequencer may start the next frame and the drain begins.
-7. The drain sends 2,048 words in pixel order to ``host_``, one per clk_half
+9. The drain sends 2,048 words in pixel order to ``host_``, one per clk_half
    cycle while ``host_ready`` is high, through a two-entry output buffer.
+
+Frame start
+-----------
+
+The working copy holds the sequencer's settings for the running frame,
+together with the gate timing derived from them (the end of the gate window
+clipped to the shot period, and its last cycle). The derived values are formed
+from the registers in the load cycle, so the whole copy loads at one edge. The
+initial step is copied into the frame-start marker at the same edge, and the
+slices keep it from there. Counting clk_core edges from the clk_qtr edge Q at
+which the sequencer starts the frame, the start runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - Q
+     - The sequencer samples ``shot_sync``, the quiet flag and the
+       frame-complete interlock, and writes the frame-start entry into the
+       gate-kind queue.
+   * - Q+1
+     - The crossbar's register of the queue head takes the entry.
+   * - Q+2
+     - The working copy loads from the configuration registers, the
+       frame-start marker with the new initial step enters the four FIFOs,
+       and the frame opens.
+   * - Q+4
+     - The next clk_qtr edge. ``shot_fire`` and ``shot_frame`` rise, and the
+       sequencer counts the first shot with the new working copy.
+
+The sequencer reads the working copy over the synchronous clk_core to clk_qtr
+crossing. The copy settles at Q+2, two clk_core periods before the first edge
+that uses it. A configuration word that lane 0 takes at edge Q or earlier is
+in its register by Q+1 and applies to the frame. One taken after Q applies to
+the next frame, whatever the setting.
+
+Throughput
+----------
 
 Each bank of the result buffer takes one write per clk_half cycle and serves
 two slices (bank 0 slices 0 and 2, bank 1 slices 1 and 3). A slice therefore
 sends one result every second clk_half cycle, and extraction takes 2,048
 clk_core cycles plus a short pipeline latency. The drain takes 2,048 clk_half
 cycles with ``host_ready`` held high. Outside extraction each slice sustains
-one event per clk_core cycle, including runs on one pixel.
+one event per clk_core cycle, including runs on one pixel, when lane i sends
+only pixels of slice i (Event path, Lane ready rule).
 
 Because the drain of one frame overlaps the shots of the next, a frame lasts
 the longer of its shots and the drain, plus extraction and the wait for
@@ -420,11 +572,12 @@ checked against 8 ns, and hold against the same edge. The crossings are these.
      - Result buffer drained, to the frame-marker hold of the FIFOs.
    * - top
      - clk_qtr to clk_core
-     - Gate-kind queue entries and write pointer, to the crossbar.
+     - Gate-kind queue entries (frame start and gate kinds) and write
+       pointer, to the crossbar.
    * - top
      - clk_core to clk_qtr
-     - Configuration working copy and the queue's read pointer, to the
-       sequencer.
+     - Configuration working copy, the queue's read pointer and the quiet
+       flag (a register bit of the quiet count), to the sequencer.
    * - top
      - clk_half to clk_qtr
      - Frame complete (all 2,048 results collected), from the collector to
@@ -502,6 +655,17 @@ R+2 and clk_qtr at edge R+4. The clk_half domains leave reset at their second
 clk_half edge (R+4) and the clk_qtr domain at its second clk_qtr edge (R+8).
 The reset values of the interlocks keep this order harmless. The result
 buffer counts as drained, no frame is outstanding and the sequencer is idle.
+
+The frame is closed after the release, the configuration registers and the
+working copy hold their reset values, and the quiet count starts from zero.
+The lanes are ready from edge R+1. The TDCs need not be reset with the block.
+Whatever they still deliver of a gate opened before the reset is taken and
+dropped, and the first frame starts only after the lanes have been quiet for
+``QUIET_CYCLES``, at the earliest at the first clk_qtr edge after R+64. That
+frame runs on the configuration written before its start, reset values where
+nothing was written. A frame-start marker that reaches a slice while its
+initializer runs waits in the FIFO, and the lanes are held back by the ready
+rule until the slice takes words again.
 
 After each release of ``rst_n`` the initializer of each slice writes the
 initial word to all 512 pixels, which takes 512 clk_core cycles. During that
@@ -834,11 +998,28 @@ Clock trees
      - within 0.4 ns
    * - SRAM clock pin against its S2 registers
      - 0 to 0.2 ns early
+   * - clk_half against clk_core at each slice's clock pins
+     - within 0.15 ns
 
-The SRAMs are on the slice's clk_core tree and count in its skew. Each slice
-balances its clk_core and clk_half trees to the same delay from their ports,
-and the top delivers both ports with the same latency, so the crossing match
-holds inside the slices. The insertion delay is estimated near 3 ns.
+The SRAMs are on the slice's clk_core tree and count in its skew. The tree
+builder gives an SRAM clock pin a short branch of its own, so each SRAM clock
+pin is taken off the tree before it is built and hung afterwards on a sibling
+of the leaf buffer that clocks its S2 registers. The top's result banks are
+hung in the same way beside the nearest leaf of clk_half, since their read
+data reaches no register directly.
+
+The core-to-half and half-to-core paths of the result port lie inside the
+slice, but their clocks part at the divider gates in the top. The slice cannot
+be laid out again for each top-level clock tree, so the difference of the two
+clock pins' arrival is budgeted. The top delivers clk_half within 0.15 ns of
+clk_core at each slice, its own OCV included, and the slice's constraints add
+0.15 ns to the uncertainty of its crossings in both directions (0.63 ns setup,
+0.20 ns hold). The top balances its trees to the registers inside the slices,
+from the insertion delays in the slice's timing views. Each slice therefore
+delays its shorter clk_half tree at the root until both trees end at the same
+mean latency, so that balanced registers also mean balanced clock pins. The
+crossing match of 0.4 ns is then shared as 0.15 ns at the pins and 0.25 ns
+inside the slice. The insertion delay is estimated near 3 ns.
 
 
 Planned and measured size

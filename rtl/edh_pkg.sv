@@ -12,7 +12,7 @@ package edh_pkg;
   localparam int PT_BITS   = 74;
   localparam int CNT_BITS  = 5;
 
-  // step of the first frame after reset
+  // step after reset
   localparam logic [11:0] DEFAULT_STEP = 12'd256;
 
   // word types
@@ -21,5 +21,6 @@ package edh_pkg;
   localparam logic [2:0] TYPE_CONFIG = 3'd2;
   localparam logic [2:0] TYPE_GROUP  = 3'd3;
   localparam logic [2:0] TYPE_FRAME  = 3'd4;
+  localparam logic [2:0] TYPE_START  = 3'd5;
 
 endpackage

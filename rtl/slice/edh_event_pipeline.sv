@@ -36,6 +36,7 @@ module edh_event_pipeline
   logic                  s1_photon;
   logic                  s1_group;
   logic                  s1_frame;
+  logic                  s1_start;
   logic                  s1_read;
   logic [LPIX_BITS-1:0]  s1_pixel;
   logic [11:0]           s1_timestamp;
@@ -43,12 +44,14 @@ module edh_event_pipeline
   logic                  access_photon;
   logic                  access_group;
   logic                  access_frame;
+  logic                  access_start;
   logic [LPIX_BITS-1:0]  access_pixel;
   logic [11:0]           access_timestamp;
 
   logic                  s2_photon;
   logic                  s2_group;
   logic                  s2_frame;
+  logic                  s2_start;
   logic [LPIX_BITS-1:0]  s2_pixel;
   logic [11:0]           s2_timestamp;
   logic [WORD_BITS-1:0]  s2_word;
@@ -57,6 +60,7 @@ module edh_event_pipeline
   logic                  s3_photon;
   logic                  s3_group;
   logic                  s3_frame;
+  logic                  s3_start;
   logic                  s3_bypass;
   logic [LPIX_BITS-1:0]  s3_pixel;
   logic [11:0]           s3_timestamp;
@@ -115,11 +119,13 @@ module edh_event_pipeline
       s1_photon <= 1'b0;
       s1_group <= 1'b0;
       s1_frame <= 1'b0;
+      s1_start <= 1'b0;
       s1_read <= 1'b0;
     end else begin
       s1_photon <= s0_valid && s0_data[2:0] == TYPE_PHOTON;
       s1_group <= s0_valid && s0_data[2:0] == TYPE_GROUP;
       s1_frame <= s0_valid && s0_data[2:0] == TYPE_FRAME;
+      s1_start <= s0_valid && s0_data[2:0] == TYPE_START;
       s1_read <= extract_read || (s0_valid && s0_data[2:0] == TYPE_PHOTON);
     end
   end
@@ -138,16 +144,20 @@ module edh_event_pipeline
       access_photon <= 1'b0;
       access_group <= 1'b0;
       access_frame <= 1'b0;
+      access_start <= 1'b0;
       s2_photon <= 1'b0;
       s2_group <= 1'b0;
       s2_frame <= 1'b0;
+      s2_start <= 1'b0;
     end else begin
       access_photon <= s1_photon;
       access_group <= s1_group;
       access_frame <= s1_frame;
+      access_start <= s1_start;
       s2_photon <= access_photon;
       s2_group <= access_group;
       s2_frame <= access_frame;
+      s2_start <= access_start;
     end
   end
 
@@ -168,10 +178,11 @@ module edh_event_pipeline
   end
 
   // step in force when the S2 event reaches S4
+  // a frame-start marker sets it and a frame marker leaves it alone
   always_comb begin
     if (s3_group) begin
       step_next = (step > 12'd1) ? step >> 1 : step;
-    end else if (s3_frame) begin
+    end else if (s3_start) begin
       step_next = s3_timestamp;
     end else begin
       step_next = step;
@@ -192,11 +203,13 @@ module edh_event_pipeline
       s3_photon <= 1'b0;
       s3_group <= 1'b0;
       s3_frame <= 1'b0;
+      s3_start <= 1'b0;
       s3_bypass <= 1'b0;
     end else begin
       s3_photon <= s2_photon;
       s3_group <= s2_group;
       s3_frame <= s2_frame;
+      s3_start <= s2_start;
       s3_bypass <= s2_photon && s3_photon && s2_pixel == s3_pixel;
     end
   end

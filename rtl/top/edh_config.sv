@@ -21,10 +21,10 @@ module edh_config
   logic [11:0] gate_length;
   logic [11:0] shots_per_group;
   logic [11:0] groups_per_frame;
-  logic [11:0] gate_width;
+  logic [11:0] period_last_new;
+  logic [12:0] period_length;
   logic [12:0] gate_end;
   logic        gate_clipped;
-  logic [11:0] gate_end_last;
 
   // registers written from lane 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,38 +48,30 @@ module edh_config
     end
   end
 
-  // working copy
-  // a zero period, group or frame size wraps to 4095 here, which counts 4096 cycles, shots or groups
+  // gate timing of the working copy, formed from the registers so that every value loads at one edge
+  // a zero period wraps to 4095 here, which counts 4096 cycles
+  assign period_last_new = shot_period - 12'd1;
+  assign period_length   = {shot_period == 12'd0, shot_period};
+  assign gate_end        = {1'b0, gate_delay} + {1'b0, gate_length};
+  assign gate_clipped    = gate_end > {1'b0, period_last_new};
+
+  // working copy, loaded when the sequencer starts a frame
+  // a zero group or frame size wraps to 4095 here, which counts 4096 shots or groups
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       period_last <= 12'd63;
       gate_start  <= 12'd2;
-      gate_width  <= 12'd32;
+      gate_stop   <= 13'd34;
+      gate_last   <= 12'd33;
       group_last  <= 12'd3;
       frame_last  <= 12'd1;
     end else if (frame_load) begin
-      period_last <= shot_period - 12'd1;
+      period_last <= period_last_new;
       gate_start  <= gate_delay;
-      gate_width  <= gate_length;
+      gate_stop   <= gate_clipped ? period_length : gate_end;
+      gate_last   <= gate_clipped ? period_last_new : 12'(gate_end - 13'(gate_end != 13'd0));
       group_last  <= shots_per_group - 12'd1;
       frame_last  <= groups_per_frame - 12'd1;
-    end
-  end
-
-  // gate end clipped to the shot period, two stages behind the working copy.
-  // the sequencer reads it only at the next frame start, thousands of cycles after a load.
-  assign gate_clipped  = gate_end > {1'b0, period_last};
-  assign gate_end_last = (gate_end == 13'd0) ? 12'd0 : 12'(gate_end - 13'd1);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gate_end  <= 13'd34;
-      gate_stop <= 13'd34;
-      gate_last <= 12'd33;
-    end else begin
-      gate_end  <= {1'b0, gate_start} + {1'b0, gate_width};
-      gate_stop <= gate_clipped ? {1'b0, period_last} + 13'd1 : gate_end;
-      gate_last <= gate_clipped ? period_last : gate_end_last;
     end
   end
 

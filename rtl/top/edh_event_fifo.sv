@@ -7,7 +7,7 @@ module edh_event_fifo
   input  logic                           rst_n,
   input  logic [3:0]                     push_fill,
   input  logic [3:0][FIFO_BITS-1:0]      push_word,
-  output logic [3:0]                     room,
+  output logic [4:0]                     level,
   input  logic                           drained_parity,
   output logic                           ev_valid,
   output logic [SEV_BITS-1:0]            ev_data,
@@ -25,6 +25,7 @@ module edh_event_fifo
   logic [4:0]                 count;
   logic [FIFO_BITS-1:0]       head;
   logic                       head_frame;
+  logic                       write_start;
   logic [TYPE_BITS-1:0]       head_type;
   logic                       frame_parity;
   logic                       pop;
@@ -52,12 +53,6 @@ module edh_event_fifo
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      room[r] = count < 5'(16 - r);
-    end
-  end
-
   // sums for each fill level are formed ahead of the late fill bits
   always_comb begin
     write_pointer_next = write_pointer;
@@ -72,8 +67,17 @@ module edh_event_fifo
 
   // head, a frame marker waits for the result buffer to drain
   assign head       = entry[read_pointer];
-  assign head_frame = head[1];
-  assign head_type  = head_frame ? TYPE_FRAME : (head[0] ? TYPE_GROUP : TYPE_PHOTON);
+  assign head_frame = head[1:0] == 2'b10;
+
+  always_comb begin
+    case (head[1:0])
+      2'b01:   head_type = TYPE_GROUP;
+      2'b10:   head_type = TYPE_FRAME;
+      2'b11:   head_type = TYPE_START;
+      default: head_type = TYPE_PHOTON;
+    endcase
+  end
+
   assign ev_valid   = (count != 5'd0) && !(head_frame && (frame_parity != drained_parity));
   assign ev_data    = {head[FIFO_BITS-1:2], head_type};
   assign pop        = ev_valid && ev_ready;
@@ -91,6 +95,25 @@ module edh_event_fifo
       if (pop && head_frame) begin
         frame_parity <= !frame_parity;
       end
+    end
+  end
+
+  assign level = count;
+
+  // the lanes' ready rule leaves room for every word that is written
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count_next <= 5'd16);
+    end
+  end
+
+  // a frame starts on empty fifos, since every slice has taken the last frame marker and nothing
+  // enters while the frame is closed
+  assign write_start = push_fill[0] && (push_word[0][1:0] == 2'b11);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && write_start) begin
+      assert (count == 5'd0);
     end
   end
 

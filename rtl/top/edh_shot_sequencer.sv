@@ -9,6 +9,7 @@ module edh_shot_sequencer (
   input  logic [11:0]     group_last,
   input  logic [11:0]     frame_last,
   input  logic            frame_done_parity,
+  input  logic            quiet,
   input  logic [2:0]      queue_read_pointer,
   output logic [2:0]      queue_write_pointer,
   output logic [3:0][1:0] queue_kind,
@@ -18,7 +19,12 @@ module edh_shot_sequencer (
   output logic            shot_frame
 );
 
+  // gate kinds are {frame end, group end}, and 2'b10 marks a frame start
+  localparam logic [1:0] KIND_START = 2'b10;
+
   logic        running;
+  logic        starting;
+  logic        start;
   logic        frame_started_parity;
   logic [11:0] shot_time;
   logic [11:0] shot_count;
@@ -43,8 +49,12 @@ module edh_shot_sequencer (
   assign queue_room  = (queue_level < 3'd3) || ((queue_level == 3'd3) && !push_pending);
 
   // frame start and shot timing
-  assign may_start  = !running && shot_sync && (frame_started_parity == frame_done_parity);
-  assign fire       = queue_room && (running ? (shot_time == 12'd0) : may_start);
+  // a frame start queues its own entry one cycle ahead of the first shot, and the crossbar loads the
+  // working copy from it within that cycle
+  assign may_start  = !running && !starting && !push_pending && shot_sync && quiet &&
+                      (frame_started_parity == frame_done_parity);
+  assign start      = may_start && queue_room;
+  assign fire       = queue_room && (running ? (shot_time == 12'd0) : starting);
   assign in_shot    = fire || (running && (shot_time != 12'd0));
   assign group_end  = shot_count == group_last;
   assign frame_end  = group_end && (group_count == frame_last);
@@ -53,16 +63,17 @@ module edh_shot_sequencer (
   assign frame_over = push_now && kind_now[1];
   assign time_next  = (shot_time == period_last) ? 12'd0 : shot_time + 12'd1;
 
-  // the frame ends at its last gate, before the crossbar can reload the working copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running              <= 1'b0;
+      starting             <= 1'b0;
       frame_started_parity <= 1'b0;
       shot_time            <= 12'd0;
       shot_count           <= 12'd0;
       group_count          <= 12'd0;
       shot_kind            <= 2'b00;
     end else begin
+      starting <= start || (starting && !fire);
       if (in_shot) begin
         running   <= !frame_over;
         shot_time <= frame_over ? 12'd0 : time_next;
@@ -95,7 +106,7 @@ module edh_shot_sequencer (
     end
   end
 
-  // gate kind queue, written when the gate's last cycle ends
+  // gate kind queue, written when the gate's last cycle ends or when a frame starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       push_pending        <= 1'b0;
@@ -105,7 +116,10 @@ module edh_shot_sequencer (
     end else begin
       push_pending <= push_now;
       push_kind    <= kind_now;
-      if (push_pending) begin
+      if (start) begin
+        queue_kind[queue_write_pointer[1:0]] <= KIND_START;
+        queue_write_pointer                  <= queue_write_pointer + 3'd1;
+      end else if (push_pending) begin
         queue_kind[queue_write_pointer[1:0]] <= push_kind;
         queue_write_pointer                  <= queue_write_pointer + 3'd1;
       end

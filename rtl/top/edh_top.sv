@@ -39,6 +39,10 @@ module edh_top
   logic                                rst_qtr_n;
   logic                                rst_pass_n;
 
+  logic [3:0]                          event_taken;
+  logic                                frame_open;
+  logic                                lane_room;
+  logic                                quiet;
   logic [3:0][3:0]                     head_route;
   logic [3:0]                          head_eog;
   logic [3:0]                          head_config;
@@ -50,7 +54,7 @@ module edh_top
   logic [2:0]                          queue_read_pointer;
   logic [3:0][1:0]                     queue_kind;
 
-  logic [3:0][3:0]                     fifo_room;
+  logic [3:0][4:0]                     fifo_level;
   logic [3:0][3:0]                     push_fill;
   logic [3:0][3:0][FIFO_BITS-1:0]      push_word;
 
@@ -132,6 +136,9 @@ module edh_top
       .ev_valid    (ev_valid[i]),
       .ev_data     (ev_data[26*i +: 26]),
       .ev_ready    (ev_ready[i]),
+      .frame_open  (frame_open),
+      .fifo_room   (lane_room),
+      .event_taken (event_taken[i]),
       .head_route  (head_route[i]),
       .head_eog    (head_eog[i]),
       .head_config (head_config[i]),
@@ -144,16 +151,20 @@ module edh_top
   edh_crossbar u_crossbar (
     .clk                 (clk_core_gated),
     .rst_n               (rst_core_n),
+    .event_taken         (event_taken),
     .head_route          (head_route),
     .head_eog            (head_eog),
     .head_config         (head_config),
     .head_local          (head_local),
     .head_time           (head_time),
     .head_take           (head_take),
+    .frame_open          (frame_open),
+    .lane_room           (lane_room),
+    .quiet               (quiet),
     .queue_write_pointer (queue_write_pointer),
     .queue_kind          (queue_kind),
     .queue_read_pointer  (queue_read_pointer),
-    .fifo_room           (fifo_room),
+    .fifo_level          (fifo_level),
     .push_fill           (push_fill),
     .push_word           (push_word),
     .initial_step        (initial_step),
@@ -190,6 +201,7 @@ module edh_top
     .group_last          (group_last),
     .frame_last          (frame_last),
     .frame_done_parity   (frame_done_parity),
+    .quiet               (quiet),
     .queue_read_pointer  (queue_read_pointer),
     .queue_write_pointer (queue_write_pointer),
     .queue_kind          (queue_kind),
@@ -206,7 +218,7 @@ module edh_top
       .rst_n          (rst_core_n),
       .push_fill      (push_fill[s]),
       .push_word      (push_word[s]),
-      .room           (fifo_room[s]),
+      .level          (fifo_level[s]),
       .drained_parity (drained_parity),
       .ev_valid       (slice_ev_valid[s]),
       .ev_data        (slice_ev_data[s]),
