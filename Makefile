@@ -193,6 +193,23 @@ clock_report_bad:
 deliverable_table:
 	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES)
 
+# supply current density from a sign-off run's static analysis, against the
+# technology LEF's DC limits
+IR_RUN ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME)
+DENSITY ?= $(BUILD)/current_density
+
+.PHONY: current_density current_density_bad
+
+current_density:
+	$(PIN_CPUS) python3 tests/current_density.py $(IR_RUN) $(TECH_LEF) $(ADDITIONAL_LEFS) \
+	  --out $(DENSITY)/report.txt
+
+# a current far over the limit on a known wire must fail the check itself (exit 1)
+current_density_bad:
+	status=0; $(PIN_CPUS) python3 tests/current_density.py tests/cases/current_density_over $(TECH_LEF) \
+	  --out $(DENSITY)/over.txt || status=$$?; \
+	[ $$status -eq 1 ] || { echo "current_density_bad: exit $$status, 1 expected"; exit 1; }
+
 # continuous integration: the README's test command
 CI_OUT = build/ci
 
@@ -224,10 +241,10 @@ signoff:
 	rm -f $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
 	signoff run signoff/edh_slice.toml || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) LEVEL=slice equivalence gate_netlist scan_shift four_state || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=slice equivalence gate_netlist scan_shift four_state current_density || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
 	signoff run signoff/edh_top.toml || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state current_density || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
