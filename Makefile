@@ -64,11 +64,14 @@ timing:
 	  flow/$(LEVEL)/report_placed.tcl > $(BUILD)/placed_timing.rpt 2>&1
 	grep '^placed:' $(BUILD)/placed_timing.rpt
 
+# The flow judges stages by file dates, so each target clears what it redoes.
 route:
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
 	$(FLOW) $(KEEP_SYNTH) route
 
 # fill, final database, DEF, netlist and GDS
 finish:
+	rm -f $(RESULTS)/6_*
 	$(FLOW) $(KEEP_SYNTH) finish
 
 # routing trial of the turned SRAMs on the slice floorplan

@@ -59,11 +59,11 @@ proc sram_clock_leaf {register} {
 # One buffer for each SRAM, a sibling of the leaf buffer that clocks the
 # registers taking its read data, so that the SRAM is clocked with them. Where
 # the read data reaches no register directly (the top's result banks), the
-# nearest leaf on the SRAM's own clock with room in its parent is taken.
+# SRAM is clocked with the nearest register of its own clock.
 set attached 0
 foreach name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]] {
   set sram [$block findInst $name]
-  set root [lindex [lsearch -inline -index 0 $::sram_clock_pins $name] 2]
+  set root [lindex [lsearch -exact -inline -index 0 $::sram_clock_pins $name] 2]
   set box [[$sram findITerm A_CLK] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -84,26 +84,54 @@ foreach name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
       }
     }
   }
+  set pins [lmap entry $::sram_clock_pins { expr {[lindex $entry 0] eq $name ? [lindex $entry 1] : [continue]} }]
   if {$best eq {}} {
+    # Nearest register of the SRAM's own clock: a new buffer on its leaf net
+    # takes over that register and the SRAM's clock pins, so the leaf keeps its
+    # fanout and the SRAM is clocked one buffer after the registers.
     set nearest {}
+    set neighbour {}
     foreach register [$block getInsts] {
       if {[$register findITerm CLK] eq "NULL" || [[$register getMaster] isBlock]} {
         continue
       }
-      set leaf [sram_clock_leaf $register]
-      if {$leaf eq {} || [lindex $leaf 2] >= $fanout_limit || ![sram_clock_below [lindex $leaf 1] $root]} {
+      set net [[$register findITerm CLK] getNet]
+      if {$net eq "NULL" || [sram_clock_driver $net] eq "NULL" || ![sram_clock_below $net $root]} {
         continue
       }
       lassign [$register getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$nearest eq {} || $distance < $nearest} {
         set nearest $distance
-        set best $leaf
+        set neighbour $register
       }
     }
-  }
-  if {$best eq {}} {
-    error "clock: no register leaf found for $name"
+    if {$neighbour eq {}} {
+      error "clock: no register of its clock found for $name"
+    }
+    set leaf_net [[$neighbour findITerm CLK] getNet]
+    set leaf_buffer [[sram_clock_driver $leaf_net] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $leaf_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    [$neighbour findITerm CLK] disconnect
+    [$neighbour findITerm CLK] connect $net
+    foreach pin $pins {
+      [$sram findITerm $pin] connect $net
+    }
+    lassign [$neighbour getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: $name clocked with [$neighbour getName] behind leaf net [$leaf_net getName]"
+    incr attached
+    continue
   }
   lassign $best leaf_buffer parent loads
   if {$loads >= $fanout_limit} {
@@ -123,11 +151,8 @@ foreach name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  foreach entry $::sram_clock_pins {
-    lassign $entry inst pin
-    if {$inst eq $name} {
-      [$sram findITerm $pin] connect $net
-    }
+  foreach pin $pins {
+    [$sram findITerm $pin] connect $net
   }
   incr attached
 }

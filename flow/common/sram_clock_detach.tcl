@@ -4,6 +4,30 @@
 # net here and are hung beside their S2 registers' leaf after the tree is built.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
+
+# the clock's root: up through buffers and inverters to a gate or a port
+proc sram_clock_root {net} {
+  for {set depth 0} {$depth < 48} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [[$driver getMaster] isBlock]} {
+      return [$net getName]
+    }
+    set inputs [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return [$net getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return [$net getName]
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -13,7 +37,7 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    lappend ::sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    lappend ::sram_clock_pins [list [$inst getName] $pin [sram_clock_root [$iterm getNet]]]
     $iterm disconnect
   }
 }

@@ -47,12 +47,18 @@ export SKIP_REPORT_METRICS = 1
 # clock tree
 # The tree builder reads the slices' own insertion delay from their timing views.
 export CTS_CLUSTER_SIZE = 8
+# The tree builder's own skew limit is a tenth of the period (0.8 ns), which
+# left the top's clk_half registers 0.48 ns after the slices' clk_core
+# registers that they feed. All three gated trees hang from clk_core, so one
+# limit binds them together.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/common/sram_clock_detach.tcl
 export POST_CTS_TCL = flow/top/post_cts.tcl
 
 # route
+export PRE_GLOBAL_ROUTE_TCL = flow/top/block_antennas.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
