@@ -60,11 +60,11 @@
       "+test=slow_host",
       "+test=config",
       "+test=reset_core",
-      "+test=reset_pt",
-      "+test=reset_both",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
-      "+test=mixed +seed=3"
+      "+test=reset_stale",
+      "+test=config_first",
+      "+test=lane_order"
     ]
   },
   "spec": "doc/specification.rst",

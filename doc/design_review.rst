@@ -116,6 +116,67 @@ checks by their make targets.
      - ``make place timing LEVEL=slice``, placed timing at the slow corner
        with the loop reported (+0.64 ns in run slice_place_3).
 
+A second review of the plan worked four more cases through it. Each held for
+the plan and is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 11
+     - ``rst_n`` alone is pulsed in mid-traffic while the TDCs keep running.
+       Three lanes have sent the aborted gate's end-of-gate word and the
+       fourth still holds photons and its own behind ``ev_ready``. After
+       reset it delivers them, the crossbar counts that old word as the end
+       of its first new gate, and the lane stays a gate ahead for good.
+     - high
+     - A frame window in the crossbar, opened by the frame-start marker and
+       closed by the frame-end marker. Lane photons and end-of-gate words
+       are dropped while it is closed, and a frame starts only after 64
+       quiet clk_core cycles on every lane, twice the TDCs' longest delivery
+       gap.
+     - ``test=reset_stale``, with the TDC model left running through the
+       reset and checked over the next two frames.
+   * - 12
+     - The slices receive the step only in the frame-end marker, so the first
+       frame after reset runs on the reset step whatever the host wrote, and a
+       step written during extraction reaches the slices a frame after the
+       group length written with it.
+     - medium
+     - The whole working copy loads when the sequencer starts a frame, and a
+       frame-start marker carries its initial step into all four FIFOs ahead
+       of the first gate. The frame-end marker carries no step.
+     - ``test=config_first``, with a step and group length written before
+       the first frame and again during an extraction.
+   * - 13
+     - The slice's result port crosses between clk_core and clk_half inside
+       the hardened slice, but the two clocks part at the divider in the top.
+       The slice was given no allowance for its clock pins arriving apart, so
+       a top within its 0.4 ns crossing limit could break the slice's hold.
+     - high
+     - The top delivers clk_half within 0.15 ns of clk_core at every slice,
+       and the slice's constraints add 0.15 ns to the uncertainty of its
+       crossings both ways. Each slice ends both trees at the same latency,
+       so the top, balanced to the slices' registers, also aligns the pins.
+     - Slice sign-off with the added uncertainty, and ``make clock_report``
+       on flat timing, which holds the pins to 0.15 ns at both corners.
+   * - 14
+     - A word held in a lane's skid register behind another slice's full FIFO
+       is overtaken by a later word of another lane on the same pixel. The
+       FIFO order then differs from port acceptance order, and a model built
+       from the ports disagrees with the RTL.
+     - medium
+     - A lane is ready only while every FIFO has room for the 12 words that
+       can be in flight, and takes nothing behind an end-of-gate word, so
+       each FIFO receives photons in acceptance order, lowest lane first
+       within a cycle. The model applies them in that order.
+     - ``test=lane_order``, with collisions on one pixel behind a hot slice.
+
 The review found no fault in the event and pixel word fields, the result
 buffer's write rate, the drain with a two-entry buffer, the divider's
 generated-clock edges, the SRAM pulse widths, the insertion delay estimate,

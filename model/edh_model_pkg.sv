@@ -54,15 +54,18 @@ package edh_model_pkg;
 
     config_t registers;
     config_t working;
+    bit frame_open;
     int gates_in_frame;
     logic [25:0] pending [NUM_LANES][$];
 
     // predictions read by the testbench
     logic [63:0] host_words [$];
-    config_t frame_config [$];
     int photons;
+    int dropped;
+    int gates_completed;
     int group_markers;
     int frame_markers;
+    int frame_starts;
 
     function new();
       reset();
@@ -74,15 +77,17 @@ package edh_model_pkg;
       step = int'(DEFAULT_STEP);
       registers = reset_config();
       working = registers;
+      frame_open = 0;
       gates_in_frame = 0;
       for (int lane = 0; lane < NUM_LANES; lane++)
         pending[lane].delete();
       host_words.delete();
-      frame_config.delete();
-      frame_config.push_back(working);
       photons = 0;
+      dropped = 0;
+      gates_completed = 0;
       group_markers = 0;
       frame_markers = 0;
+      frame_starts = 0;
     endfunction
 
     function void init_pixel(int p);
@@ -187,31 +192,40 @@ package edh_model_pkg;
       group_markers++;
     endfunction
 
-    // every slice extracts, then starts the next frame from initial words
-    function void frame_marker(int next_step);
+    // every slice extracts and writes the initial words back, the step stays
+    function void frame_marker();
       for (int p = 0; p < NUM_PIXELS; p++)
         host_words.push_back(result_word(p));
       for (int p = 0; p < NUM_PIXELS; p++)
         init_pixel(p);
-      step = next_step;
+      frame_open = 0;
       frame_markers++;
+    endfunction
+
+    // frame start: the working copy loads and the start marker sets the step
+    function void start_frame(config_t frame_registers);
+      working = frame_registers;
+      step = int'(working[REG_INITIAL_STEP]);
+      gates_in_frame = 0;
+      frame_open = 1;
+      frame_starts++;
     endfunction
 
     function int gates_per_frame();
       return count_value(working[REG_SHOTS]) * count_value(working[REG_GROUPS]);
     endfunction
 
-    // a gate is complete once every lane has delivered its end-of-gate word
     function void complete_gate();
+      gates_completed++;
       gates_in_frame++;
-      if (gates_in_frame == gates_per_frame()) begin
-        working = registers;
-        frame_config.push_back(working);
-        gates_in_frame = 0;
-        frame_marker(int'(working[REG_INITIAL_STEP]));
-      end else if (gates_in_frame % count_value(working[REG_SHOTS]) == 0) begin
+      if (gates_in_frame == gates_per_frame())
+        frame_marker();
+      else if (gates_in_frame % count_value(working[REG_SHOTS]) == 0)
         group_marker();
-      end
+    endfunction
+
+    function bit waiting(int lane);
+      return pending[lane].size() > 0;
     endfunction
 
     function void consume(int lane, logic [25:0] word);
@@ -219,7 +233,15 @@ package edh_model_pkg;
 
       case (word[2:0])
         TYPE_PHOTON:
-          photon(int'(word[25:15]), int'(word[14:3]));
+          if (frame_open)
+            photon(int'(word[25:15]), int'(word[14:3]));
+          else
+            dropped++;
+        TYPE_EOG:
+          if (frame_open)
+            pending[lane].push_back(word);
+          else
+            dropped++;
         TYPE_CONFIG:
           if (lane == 0) begin
             address = int'(word[18:15]);
@@ -230,19 +252,22 @@ package edh_model_pkg;
       endcase
     endfunction
 
-    // words as accepted at the lane ports, in each lane's order
-    function void accept(int lane, logic [25:0] word);
+    // words in port acceptance order: by cycle, then by lane, lowest first
+    // returns 1 for a word taken behind the lane's own end-of-gate word, which then waits for the gate
+    function bit accept(int lane, logic [25:0] word);
+      bit early;
       bit all_ended;
 
-      pending[lane].push_back(word);
-      forever begin
-        for (int l = 0; l < NUM_LANES; l++)
-          while (pending[l].size() > 0 && pending[l][0][2:0] != TYPE_EOG)
-            consume(l, pending[l].pop_front());
+      early = waiting(lane);
+      if (early)
+        pending[lane].push_back(word);
+      else
+        consume(lane, word);
 
+      forever begin
         all_ended = 1;
         for (int l = 0; l < NUM_LANES; l++)
-          if (pending[l].size() == 0)
+          if (!waiting(l))
             all_ended = 0;
         if (!all_ended)
           break;
@@ -250,7 +275,12 @@ package edh_model_pkg;
         for (int l = 0; l < NUM_LANES; l++)
           void'(pending[l].pop_front());
         complete_gate();
+
+        for (int l = 0; l < NUM_LANES; l++)
+          while (pending[l].size() > 0 && (pending[l][0][2:0] != TYPE_EOG || !frame_open))
+            consume(l, pending[l].pop_front());
       end
+      return early;
     endfunction
 
   endclass

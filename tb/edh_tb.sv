@@ -9,6 +9,8 @@ module edh_tb;
   localparam int  CORE_RESET_CYCLES = 8;
   localparam int  PT_RESET_CYCLES   = 2;
   localparam int  FRAME_WORDS       = 2048;
+  localparam int  QUIET_CYCLES      = 64;
+  localparam int  LANE_GAP          = 32;
 
   string test_name;
   real   period_ns;
@@ -149,13 +151,12 @@ module edh_tb;
   int          shot_since;
   int          frames_started;
   logic        sync_at_edge;
+  logic        sync_before;
   logic        shot_fire_last;
   bit          gate_error_seen;
   bit          gate_open;
   bit          gate_pending;
   int          gates_opened;
-  int          eog_count [4];
-  int          gates_completed;
   int          frame_of_gate;
   int          gate_in_frame;
 
@@ -168,6 +169,16 @@ module edh_tb;
   int          window_count [4];
   bit          window_armed;
   int          stall_cycles [64];
+
+  event        qtr_seen;
+
+  // lane words against the frame window
+  config_t     register_history [32];
+  longint      last_lane_word;
+  bit          early_word_seen;
+  int          lane_wait [4];
+  bit          keep_tdc;
+  config_t     frame_history [$];
 
   function automatic int gate_cycles(config_t cfg);
     int period;
@@ -259,6 +270,8 @@ module edh_tb;
       "timestamps":   timestamp_gate(frame, gate);
       "backpressure": hot_gate(frame, gate);
       "config":       config_gate(frame, gate);
+      "reset_stale":  stale_gate(frame, gate);
+      "lane_order":   lane_order_gate(frame, gate);
       default:        stream_mixed(40 + random_below(30));
     endcase
   endfunction
@@ -416,6 +429,104 @@ module edh_tb;
     end
   endfunction
 
+  // every lane feeds every slice, pixel p on lane p[3:2]
+  function automatic void stream_lane(int lane, int count);
+    int pixel;
+
+    for (int i = 0; i < count; i++) begin
+      pixel = (random_below(128) << 4) | (lane << 2) | random_below(4);
+      push_photon(lane, pixel, scene_timestamp(pixel));
+    end
+  endfunction
+
+  // lane 2 still streams when the other lanes have ended the gate
+  // the first gates after reset queue up behind the initializer, so the gate is the first that finds the lanes idle
+  bit stale_armed;
+  bit stale_filled;
+
+  function automatic void stale_gate(int frame, int gate);
+    if (stale_armed && !stale_filled && gate > 0 && tdc[0].size() + tdc[1].size() + tdc[2].size() + tdc[3].size() == 0) begin
+      stale_filled = 1;
+      for (int lane = 0; lane < 4; lane++)
+        stream_lane(lane, (lane == 2) ? 400 : 20);
+    end else begin
+      stream_mixed(40 + random_below(30));
+    end
+  endfunction
+
+  // same-pixel photons on two lanes while slice 1 is hot
+  // lanes that fill slice 1 hold the others back, so a held lane has taken its photon of the
+  // pair at the port before the free lane takes the other one, in the same gate and at the same step
+  int pair_held_lane [NUM_PIXELS];
+  int pair_first_lane [NUM_PIXELS];
+  longint pair_first_cycle [NUM_PIXELS];
+  int pairs_seen;
+  int pairs_held_first;
+
+  function automatic void fill_slice(int lane, int slice, int count);
+    for (int i = 0; i < count; i++)
+      push_photon(lane, pixel_of(slice, 64 + random_below(448)), random_below(4096));
+  endfunction
+
+  function automatic void lane_order_gate(int frame, int gate);
+    int hot [2];
+    int held;
+    int free_lane;
+    int pair;
+    int both;
+    int early;
+    int late;
+
+    if (gate % 2 == 0) begin
+      hot = '{1, 2};
+      held = 3;
+      free_lane = 0;
+    end else begin
+      hot = '{0, 1};
+      held = 2;
+      free_lane = 3;
+    end
+    pair = pixel_of(0, 1 + 2 * (gate + 8 * frame));
+    both = pixel_of(0, 2 + 2 * (gate + 8 * frame));
+    early = ((gate + frame) % 2 == 0) ? 100 : 400;
+    late = 500 - early;
+    pair_held_lane[pair] = held;
+    pair_first_lane[pair] = -1;
+
+    // lanes 0 and 3 open with a photon of one pixel, taken in one cycle when both lanes are idle
+    push_photon(0, both, 400);
+    push_photon(3, both, 100);
+
+    for (int i = 0; i < 2; i++)
+      fill_slice(hot[i], 1, 100);
+    fill_slice(held, 3, 20);
+    fill_slice(held, 1, 1);
+    push_photon(held, pair, early);
+    fill_slice(held, 3, 10);
+    fill_slice(free_lane, 2, 30 + 3 * gate);
+    push_photon(free_lane, pair, late);
+    fill_slice(free_lane, 2, 10);
+
+    if (frame == 0 && gate == 1)
+      write_config(REG_INITIAL_STEP, 64);
+  endfunction
+
+  function automatic void note_pair(int lane, logic [25:0] word);
+    int pixel;
+
+    pixel = int'(word[25:15]);
+    if (word[2:0] != TYPE_PHOTON || pair_held_lane[pixel] < 0 || !model.frame_open)
+      return;
+    if (pair_first_lane[pixel] < 0) begin
+      pair_first_lane[pixel] = lane;
+      pair_first_cycle[pixel] = core_cycle;
+    end else begin
+      pairs_seen++;
+      if (pair_first_lane[pixel] == pair_held_lane[pixel] && pair_first_cycle[pixel] < core_cycle)
+        pairs_held_first++;
+    end
+  endfunction
+
   // words that follow a lane's end-of-gate word
   function automatic void after_gate(int frame, int gate);
     if (test_name == "config" && frame == 0 && gate == 7)
@@ -442,24 +553,20 @@ module edh_tb;
   // lane transfers into the model
   function automatic void lane_transfer(int lane, logic [25:0] word);
     int markers;
-    int ended;
 
     if (tdc[lane].size() > 0)
       void'(tdc[lane].pop_front());
 
     markers = model.frame_markers;
-    model.accept(lane, word);
-    no_progress = 0;
-
-    if (word[2:0] == TYPE_EOG) begin
-      eog_count[lane]++;
-      ended = 1;
-      for (int l = 0; l < 4; l++)
-        if (eog_count[l] <= gates_completed)
-          ended = 0;
-      if (ended)
-        gates_completed++;
+    if (model.accept(lane, word) && !early_word_seen) begin
+      early_word_seen = 1;
+      fail($sformatf("lane %0d took a word after its end-of-gate word, before the gate completed", lane));
     end
+    no_progress = 0;
+    if (word[2:0] == TYPE_PHOTON || word[2:0] == TYPE_EOG)
+      last_lane_word = core_cycle;
+    if (test_name == "lane_order")
+      note_pair(lane, word);
 
     if (model.frame_markers != markers) begin
       frame_end_cycle = core_cycle;
@@ -468,6 +575,12 @@ module edh_tb;
 
     if (word[2:0] == TYPE_PHOTON && window_armed && core_cycle >= window_start && core_cycle < window_start + 1000)
       window_count[lane]++;
+  endfunction
+
+  // the frame takes the registers as written by the words taken up to the start edge Q, and the
+  // shot monitor sees the first shot_fire two clk_qtr cycles after Q
+  function automatic config_t frame_registers();
+    return register_history[(core_cycle + 24) % 32];
   endfunction
 
   // host stream, sampled at each clk_half edge
@@ -546,15 +659,18 @@ module edh_tb;
 
     if (shot_fire) begin
       if (shot_frame) begin
-        if (!sync_at_edge)
+        if (!sync_before)
           fail("frame started in a clk_qtr cycle without shot_sync");
         if (frame_running && shot_index + 1 < shots_in_frame(shot_config))
           fail($sformatf("frame started after %0d of %0d shots", shot_index + 1, shots_in_frame(shot_config)));
-        if (model.frame_config.size() == 0) begin
+        if (model.frame_open)
           fail("frame started before the previous frame's last gate had completed");
-        end else begin
-          shot_config = model.frame_config.pop_front();
-        end
+        if (core_cycle - 8 - last_lane_word <= QUIET_CYCLES)
+          fail($sformatf("frame started %0d clk_core cycles after the last photon or end-of-gate word or the reset release",
+                         core_cycle - 8 - last_lane_word));
+        shot_config = frame_registers();
+        model.start_frame(shot_config);
+        frame_history.push_back(shot_config);
         if (frames_started >= 2 && frames_received < frames_started - 1)
           fail($sformatf("frame %0d started before frame %0d was drained", frames_started, frames_started - 2));
         if (!shot_group)
@@ -673,8 +789,8 @@ module edh_tb;
         if (ev_valid[lane] && ev_ready[lane])
           lane_transfer(lane, ev_data[26*lane +: 26]);
 
-      if ((ev_valid & ~ev_ready) != 4'b0000 && gates_completed < 64)
-        stall_cycles[gates_completed]++;
+      if ((ev_valid & ~ev_ready) != 4'b0000 && model.gates_completed < 64)
+        stall_cycles[model.gates_completed]++;
 
       if (frame_end_pending && host_valid === 1'b1) begin
         frame_end_pending = 0;
@@ -699,9 +815,15 @@ module edh_tb;
       // the clk_half and clk_qtr domains have had an edge by R+4
       if (phase_half && release_edges > 10)
         half_edge();
-      if (phase_qtr && release_edges > 10)
+      if (phase_qtr && release_edges > 10) begin
         qtr_edge();
+        -> qtr_seen;
+      end
     end
+
+    register_history[core_cycle % 32] = model.registers;
+    if (!rst_n || release_edges <= 2)
+      last_lane_word = core_cycle;
 
     if (phase_qtr)
       qtr_spacing = 1;
@@ -710,8 +832,11 @@ module edh_tb;
     if (!rst_n)
       qtr_spacing = 0;
 
-    if (phase_qtr)
+    // the sequencer starts at the edge that samples shot_sync and fires at the next
+    if (phase_qtr) begin
+      sync_before = sync_at_edge;
       sync_at_edge = shot_sync;
+    end
 
     phase_half_last = phase_half;
     phase_qtr_last = phase_qtr;
@@ -733,11 +858,15 @@ module edh_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (ev_valid[lane] && !ev_ready[lane] && tdc[lane].size() > 0) begin
         ev_data[26*lane +: 26] <= tdc[lane][0];
-      end else if (tdc[lane].size() > 0 && !(lanes_gapped && random_below(5) == 0)) begin
+      end else if (tdc[lane].size() > 0 && !(lanes_gapped && lane_wait[lane] < LANE_GAP / 2 && random_below(5) == 0)) begin
         ev_valid[lane] <= 1'b1;
         ev_data[26*lane +: 26] <= tdc[lane][0];
+        lane_wait[lane] = 0;
       end else begin
         ev_valid[lane] <= 1'b0;
+        // a TDC with words left presents the next within LANE_GAP cycles while ev_ready is high
+        if (tdc[lane].size() > 0 && ev_ready[lane] === 1'b1)
+          lane_wait[lane]++;
       end
     end
   end
@@ -789,13 +918,22 @@ module edh_tb;
   // reset sequences, asserted in the middle of a clk_core cycle
   function automatic void core_reset_state();
     model.reset();
-    for (int lane = 0; lane < 4; lane++) begin
-      tdc[lane].delete();
-      eog_count[lane] = 0;
-      // one photon offered through the reset and into its first cycles
-      push_photon(lane, pixel_of(lane, 300 + lane), 1234 + lane);
+    for (int i = 0; i < 32; i++)
+      register_history[i] = model.registers;
+    if (keep_tdc) begin
+      // the TDCs are not reset, and a gate cut by the reset still ends on their lanes
+      if (gate_open)
+        close_gate();
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        tdc[lane].delete();
+        // one photon offered through the reset and into its first cycles
+        push_photon(lane, pixel_of(lane, 300 + lane), 1234 + lane);
+      end
     end
-    gates_completed = 0;
+    for (int lane = 0; lane < 4; lane++)
+      lane_wait[lane] = 0;
+    frame_history.delete();
     hold_pending = 0;
     words_received = 0;
     frames_received = 0;
@@ -862,7 +1000,7 @@ module edh_tb;
   endtask
 
   task automatic wait_gates(int count);
-    while (gates_completed < count)
+    while (model.gates_completed < count)
       @(posedge clk_core);
   endtask
 
@@ -958,8 +1096,16 @@ module edh_tb;
     shot_sync = 1'b1;
   endtask
 
+  // rst_pt_n alone, rst_n alone in mid-gate and in an extraction, then both in mid-gate and in a drain
   task automatic run_reset_core();
-    wait_opened(4);
+    for (int i = 0; i < 12; i++) begin
+      repeat (200 + 37 * i) @(posedge clk_core);
+      #(i * 0.7);
+      pt_reset((i == 5) ? 11 : PT_RESET_CYCLES);
+    end
+    wait_frames(1);
+
+    wait_opened(gates_opened + 1);
     repeat (20) @(posedge clk_core);
     #(period_ns * 0.3);
     core_reset(20, period_ns * 0.3);
@@ -969,19 +1115,8 @@ module edh_tb;
     #(period_ns * 0.7);
     core_reset(CORE_RESET_CYCLES, period_ns * 0.7);
     wait_frames(1);
-  endtask
 
-  task automatic run_reset_pt();
-    for (int i = 0; i < 12; i++) begin
-      repeat (200 + 37 * i) @(posedge clk_core);
-      #(i * 0.7);
-      pt_reset((i == 5) ? 11 : PT_RESET_CYCLES);
-    end
-    wait_frames(1);
-  endtask
-
-  task automatic run_reset_both();
-    wait_gates(2);
+    wait_gates(model.gates_completed + 2);
     repeat (30) @(posedge clk_core);
     #(period_ns * 0.5);
     both_reset();
@@ -1004,6 +1139,85 @@ module edh_tb;
       core_reset(CORE_RESET_CYCLES, period_ns * 0.5);
     end
     wait_frames(1);
+  endtask
+
+  // rst_n alone while lane 2 still holds words of a gate that the other lanes have ended
+  task automatic run_reset_stale();
+    int stale_words;
+
+    stale_armed = 1;
+    while (!stale_filled)
+      @(posedge clk_core);
+    while (!(model.waiting(0) && model.waiting(1) && model.waiting(3)))
+      @(posedge clk_core);
+    repeat (3) @(posedge clk_core);
+    #(period_ns * 0.4);
+
+    stale_words = tdc[2].size();
+    if (model.waiting(2) || tdc[0].size() + tdc[1].size() + tdc[3].size() != 0 || stale_words < 100
+        || tdc[2][stale_words - 1][2:0] != TYPE_EOG)
+      fail($sformatf("reset_stale: lanes hold %0d, %0d, %0d and %0d words at the reset, not only lane 2 the rest of its gate",
+                     tdc[0].size(), tdc[1].size(), tdc[2].size(), tdc[3].size()));
+    stale_armed = 0;
+    keep_tdc = 1;
+    core_reset(CORE_RESET_CYCLES, period_ns * 0.4);
+    keep_tdc = 0;
+
+    wait_frames(2);
+    $display("reset_stale: lane 2 held %0d words through the reset, %0d lane words dropped while no frame was open",
+             stale_words, model.dropped);
+    if (model.dropped < stale_words)
+      fail($sformatf("reset_stale: %0d words dropped, fewer than the %0d that lane 2 held", model.dropped, stale_words));
+  endtask
+
+  // settings written right after reset, during an extraction and at the start edge
+  task automatic run_config_first();
+    int started;
+
+    write_config(REG_INITIAL_STEP, 300);
+    write_config(REG_INITIAL_STEP, 128);
+    write_config(REG_SHOTS, 3);
+    write_config(REG_GATE_LENGTH, 20);
+
+    wait_markers(1);
+    shot_sync = 1'b0;
+    repeat (300) @(posedge clk_core);
+    if (words_received != 0 || frames_started != 1)
+      fail("config_first: the second writes were not made during the first extraction");
+    write_config(REG_INITIAL_STEP, 32);
+    write_config(REG_SHOTS, 2);
+
+    // one shot_sync sample at edge Q, a gate delay taken at Q and two words taken at Q+1
+    wait_words(100);
+    started = frames_started;
+    @(qtr_seen);
+    repeat (3) @(posedge clk_core);
+    write_config(REG_GATE_DELAY, 3);
+    #1 shot_sync = 1'b1;
+    @(posedge clk_core);
+    write_config(REG_GATE_DELAY, 6);
+    write_config(REG_INITIAL_STEP, 200);
+    #1 shot_sync = 1'b0;
+    repeat (10) @(posedge clk_core);
+    if (frames_started != started + 1)
+      fail("config_first: the second frame did not start at the shot_sync sample");
+    shot_sync = 1'b1;
+
+    wait_frames(3);
+    if (frame_history.size() < 3
+        || frame_history[0][REG_INITIAL_STEP] != 128 || frame_history[0][REG_SHOTS] != 3
+        || frame_history[0][REG_GATE_LENGTH] != 20 || frame_history[0][REG_GATE_DELAY] != 2
+        || frame_history[1][REG_INITIAL_STEP] != 32 || frame_history[1][REG_SHOTS] != 2
+        || frame_history[1][REG_GATE_DELAY] != 3
+        || frame_history[2][REG_INITIAL_STEP] != 200 || frame_history[2][REG_GATE_DELAY] != 6)
+      fail("config_first: the frames did not start on the settings written before them");
+  endtask
+
+  task automatic run_lane_order();
+    wait_frames(2);
+    $display("lane_order: %0d of %0d pairs had the held lane's photon taken first", pairs_held_first, pairs_seen);
+    if (pairs_seen < 16 || pairs_held_first * 2 < pairs_seen)
+      fail($sformatf("lane_order: %0d of %0d pairs taken with the held lane first", pairs_held_first, pairs_seen));
   endtask
 
   initial begin
@@ -1030,11 +1244,22 @@ module edh_tb;
       directed_center[p] = -1;
     for (int i = 0; i < 64; i++)
       stall_cycles[i] = 0;
+    for (int p = 0; p < NUM_PIXELS; p++) begin
+      pair_held_lane[p] = -1;
+      pair_first_lane[p] = -1;
+    end
+    pairs_seen = 0;
+    pairs_held_first = 0;
     for (int lane = 0; lane < 4; lane++) begin
       tdc[lane].delete();
-      eog_count[lane] = 0;
       window_count[lane] = 0;
+      lane_wait[lane] = 0;
     end
+    early_word_seen = 0;
+    keep_tdc = 0;
+    stale_armed = 0;
+    stale_filled = 0;
+    last_lane_word = 0;
     ev_valid = 4'b0000;
     ev_data = '0;
     host_ready = 1'b1;
@@ -1060,6 +1285,7 @@ module edh_tb;
     gates_opened = 0;
     host_word_errors = 0;
     sync_at_edge = 0;
+    sync_before = 0;
 
     // assert both resets after time 0, so that the asynchronous clears see an edge
     // before the first clock edge meets the random start state
@@ -1070,7 +1296,7 @@ module edh_tb;
     rst_pt_n = 1'b0;
     #(period_ns * 0.5 - 1.0);
 
-    if (test_name == "slow_host" || test_name == "reset_sweep" || test_name == "mixed")
+    if (test_name == "slow_host" || test_name == "reset_sweep" || test_name == "reset_random")
       lanes_gapped = 1;
 
     both_reset();
@@ -1084,16 +1310,16 @@ module edh_tb;
       "slow_host":    run_slow_host();
       "config":       run_config();
       "reset_core":   run_reset_core();
-      "reset_pt":     run_reset_pt();
-      "reset_both":   run_reset_both();
       "reset_random": wait_frames(2);
       "reset_sweep":  run_reset_sweep();
-      "mixed":        wait_frames(2);
+      "reset_stale":  run_reset_stale();
+      "config_first": run_config_first();
+      "lane_order":   run_lane_order();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("run %s: %0d photons, %0d group and %0d frame markers, %0d frames drained, %0d clk_core cycles",
-             test_name, model.photons, model.group_markers, model.frame_markers, frames_received, core_cycle);
+    $display("run %s: %0d photons, %0d words dropped, %0d group and %0d frame markers, %0d frames drained, %0d clk_core cycles",
+             test_name, model.photons, model.dropped, model.group_markers, model.frame_markers, frames_received, core_cycle);
     finish_run();
   end
 
