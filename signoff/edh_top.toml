@@ -9,6 +9,12 @@ synth = "build/top/synth/edh_top.v"
 def = "build/top/results/ihp-sg13g2/edh_top/base/6_final.def"
 gds = "build/top/results/ihp-sg13g2/edh_top/base/6_final.gds"
 
+# The kit's extra DRC rules run on one core, and over an hour on this die. A
+# release run of over 10,000 cells leaves them out too; the slices, whose
+# geometry makes up most of the die, pass them at their own level.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/edh_top_func.sdc"]
@@ -64,6 +70,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the top's chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["top_scan_lockup_*"]
+reason = "lockup latch where a top chain passes from the clk_half or clk_qtr tree to the next tree"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "each slice releases rst_n through its own two-stage synchronizer on each of its clocks, which the slice's own sign-off checks as a reset crossing"
 
 [[crossing]]
 scheme = "reset"

@@ -58,7 +58,7 @@ export PRE_CTS_TCL = flow/common/sram_clock_detach.tcl
 export POST_CTS_TCL = flow/top/post_cts.tcl
 
 # route
-export PRE_GLOBAL_ROUTE_TCL = flow/top/block_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/top/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
