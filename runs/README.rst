@@ -19,7 +19,16 @@ top_place_3         placement      2.052        0.000     -0.026    0.095 (gp) -
 slice_place_3       placement      0.075        0.000     -0.000    -          -     256,291   ``outline.rst``
 top_place_4         placement      2.054        0.000     -0.086    -          -     259,525   ``outline.rst``
 slice_route_trial   detailed route 0.65         0.000     -0.37     -          0     -         ``slice_route_trial.rst``
+slice_route_1       GDS            0.205        0.000     0.046     -          0     261,079   ``clock_tree_routing.rst``
+slice_route_2       GDS            0.202        0.000     0.061     -          0     -         ``clock_tree_routing.rst``
+top_route_1         GDS            1.884        0.000     -0.816    -          0     269,990   ``clock_tree_routing.rst``
+top_route_2         GDS            1.350        0.000     0.086     -          0     -         ``clock_tree_routing.rst``
+top_route_3         GDS            1.230        0.000     0.077     -          0     -         ``clock_tree_routing.rst``
+release_slice       GDS, sign-off  0.202        0.000     0.061     -          0     259,775   ``release.rst``
+release_top         GDS, sign-off  1.320        0.000     0.075     -          0     260,737   ``release.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
-trial is the global router's.
+trial is the global router's. From ``slice_route_1`` on, slack is sign-off's on
+its own extraction, worst over modes and corners (setup at slow, hold at fast),
+and DRC is the router's checker as sign-off runs it.
