@@ -3,7 +3,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 46000
+# twice the planned size of 10,400 synthesized cells at NUM_BINS = 8
+cells = 21000
 
 [limits]
 ir_drop_pct = 2.0
@@ -29,3 +30,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline from the 62% starting utilization: 1,254.72 x 835.38 um, with 0.5%
+# left for keeping every shape inside the boundary
+[[goal]]
+figure = "die_area_um2"
+max = 1053400

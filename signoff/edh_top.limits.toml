@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 44000
+# twice the planned size of 12,300 synthesized cells, slices as black boxes
+cells = 25000
 
 [limits]
 ir_drop_pct = 1.0
@@ -89,3 +90,9 @@ min = 1000
 [[goal]]
 figure = "bench_drain_cycles"
 max = 2048
+
+# outline from the 62% starting utilization: 2,569.44 x 2,096.76 um, with 0.5%
+# left for keeping every shape of the slices inside their boundaries
+[[goal]]
+figure = "die_area_um2"
+max = 5414400
