@@ -1,9 +1,12 @@
 LEVEL ?= slice
 BUILD ?= build/$(LEVEL)
 
-# cores for one run, pinned so that runs repeat
-CPUS ?= 9-14
+# A run keeps its thread count on any machine, so that it repeats. Its cores
+# are the last THREADS of those this process may use (all of them, if fewer).
 THREADS ?= 6
+ifndef CPUS
+CPUS := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(",".join(str(core) for core in cores[-$(THREADS):]))')
+endif
 PIN_CPUS = taskset -c $(CPUS)
 
 # The CI targets run each level in a make of its own, so that no level's
@@ -118,6 +121,22 @@ check_placed:
 early:
 	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
 
+# every shape of the final layout inside the die
+OUTLINE_GDS ?= $(RESULTS)/6_final.gds
+OUTLINE_DEF ?= $(RESULTS)/6_final.def
+
+.PHONY: check_outline check_outline_bad
+
+check_outline:
+	$(PIN_CPUS) python3 tests/check_outline.py $(OUTLINE_GDS) --def $(OUTLINE_DEF)
+
+# a Metal5 shape 0.3 um past the lower edge must fail the check itself (exit 1)
+check_outline_bad:
+	mkdir -p $(BUILD)/outline_bad
+	$(PIN_CPUS) python3 tests/break_outline.py $(OUTLINE_GDS) --out $(BUILD)/outline_bad/overhang.gds
+	status=0; $(PIN_CPUS) python3 tests/check_outline.py $(BUILD)/outline_bad/overhang.gds --def $(OUTLINE_DEF) || status=$$?; \
+	[ $$status -eq 1 ] || { echo "check_outline_bad: exit $$status, 1 expected"; exit 1; }
+
 # gate-level checks: scan shift, and the resets from an unknown state
 GATES ?= $(BUILD)/gates
 GATE_ODB ?= $(RESULTS)/6_final.odb
@@ -227,10 +246,10 @@ ci_function:
 # fail on a router violation or a negative slack that signoff/pending does not
 # list, and the routed netlists are proved equal to the RTL.
 ci_flow:
-	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
+	$(MAKE) LEVEL=slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
 	signoff run signoff/edh_slice.toml --only routing,slack --out $(CI_OUT)/slice_layout
 	$(MAKE) LEVEL=slice equivalence
-	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
+	$(MAKE) LEVEL=top synth floorplan place early check_placed check_floorplan route finish check_outline
 	signoff run signoff/edh_top.toml --only routing,slack --out $(CI_OUT)/top_layout
 	$(MAKE) LEVEL=top equivalence
 
@@ -244,10 +263,10 @@ signoff:
 	rm -f $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
 	signoff run signoff/edh_slice.toml || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) LEVEL=slice equivalence gate_netlist scan_shift four_state current_density || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
 	signoff run signoff/edh_top.toml || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state current_density || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
