@@ -18,11 +18,14 @@ module edh_divider #(
 
   // each stage holds the partial remainder, and a word that shifts the dividend out at the top
   // while the quotient bits enter at the bottom
-  logic                     valid     [STAGES+1];
   logic [DIVISOR_BITS-1:0]  remainder [STAGES+1];
   logic [DIVIDEND_BITS-1:0] shifter   [STAGES+1];
   logic [DIVISOR_BITS-1:0]  divisor   [STAGES+1];
   logic [TAG_BITS-1:0]      tag       [STAGES+1];
+
+  // packed, because the register-by-register RTL check numbers a one-bit unpacked array
+  // from its far end and would pair each stage with the wrong register
+  logic [STAGES:0]          valid;
 
   assign valid[0] = in_valid;
   assign remainder[0] = '0;
