@@ -67,14 +67,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a chain passes from the clk_half tree to the clk_core tree"
 
-# The divider's last valid register drives the extractor's quotient_valid net,
-# and synthesis names it after the divider's stage while the RTL reading names
-# it after that net, so the registers fed by it are not paired. Equivalence
-# checking proves the final netlist equal to the RTL (make equivalence).
-[[retimed]]
-registers = ["u_extractor.*"]
-reason = "the divider's output register is named apart in the netlist and the RTL; the final netlist is proved equal to the RTL by equivalence checking"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
