@@ -1,3 +1,20 @@
 source flow/common/sram_clock_attach.tcl
 source flow/top/slice_clock_pins.tcl
-source flow/common/post_cts.tcl
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+
+# event port hold
+# The chip balances its tree to the insertion delay of the whole block, and most
+# of the block's registers lie in the slices. With the slices as timing views the
+# port budgets count from the top's own registers, which sit later, and flat
+# timing of the release layout put the whole block's reference 0.075 ns earlier
+# at the fast corner. Hold repair therefore counts the event inputs from a
+# reference that much earlier, while sign-off's constraints stay as they are.
+set event_hold_margin 0.075
+set_input_delay -min [expr {-$event_hold_margin}] {*}[at_mean_arrival clk_core] \
+  [get_ports {ev_valid[*] ev_data[*]}]
+
+repair_timing_helper
+detailed_placement
