@@ -10,9 +10,12 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 # of the block's registers lie in the slices. With the slices as timing views the
 # port budgets count from the top's own registers, which sit later, and flat
 # timing of the release layout put the whole block's reference 0.075 ns earlier
-# at the fast corner. Hold repair therefore counts the event inputs from a
-# reference that much earlier, while sign-off's constraints stay as they are.
-set event_hold_margin 0.075
+# at the fast corner. The event ports also reach their lanes over about 900 um,
+# where the placement estimate gave 0.05 to 0.16 ns more delay than sign-off's
+# extraction at the fast corner, which hold repair would count as slack. Hold
+# repair therefore counts the event inputs 0.24 ns early, the sum of both
+# rounded up, while sign-off's constraints stay as they are.
+set event_hold_margin 0.24
 set_input_delay -min [expr {-$event_hold_margin}] {*}[at_mean_arrival clk_core] \
   [get_ports {ev_valid[*] ev_data[*]}]
 
