@@ -527,6 +527,26 @@ Setup uncertainty is 3% of the period, and hold uncertainty is 50 ps for
 all clocks. Setup is timed at the slow corner (1.08 V, 125 C) and hold at
 the slow and fast corners, with 5% OCV.
 
+Port reference
+--------------
+
+The port budgets count from the mean arrival of their clock over every
+register of the block, the slices' registers included. The chip launches and
+captures the port signals on its own registers, on a tree that it balances to
+the block's insertion delay, and 9,684 of the block's 11,485 clk_core
+registers lie in the slices. The top's own sign-off reads the slices as timing
+views, so its mean covers only the top's 1,801 registers, which the tree leaves
+later than those of the slices. Flat timing of the whole hierarchy is
+therefore the reference for port timing. On the release layout the flat mean
+of clk_core is 1.250 ns at the fast corner against 1.328 ns in the top's
+sign-off (3.105 ns against 3.295 ns at the slow corner), and the worst hold
+from ``ev_data`` into a lane head register is +0.0003 ns flat against
++0.075 ns in the top's sign-off, in run ``release``. The means were read on a
+rebuild of its commit (run ``top_event_hold``). The top's layout flow repairs hold on
+``ev_valid`` and ``ev_data`` against the earlier reference, with an allowance
+for its own estimate of these long nets, and sign-off's constraints stay
+unchanged. Run ``top_event_hold`` gave +0.166 ns flat on those paths.
+
 Divider and gates
 -----------------
 
