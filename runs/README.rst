@@ -26,6 +26,7 @@ top_route_2         GDS            1.350        0.000     0.086     -          0
 top_route_3         GDS            1.230        0.000     0.077     -          0     -         ``clock_tree_routing.rst``
 release_slice       GDS, sign-off  0.202        0.000     0.061     -          0     259,775   ``release.rst``
 release_top         GDS, sign-off  1.320        0.000     0.075     -          0     260,737   ``release.rst``
+top_event_hold      GDS, timing    1.333        0.000     0.094     -          0     262,453   ``top_event_hold.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
