@@ -17,6 +17,7 @@ include flow/$(LEVEL)/config.mk
 endif
 include tools/tools.mk
 include flow/top/top.mk
+include flow/handoff.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -268,6 +269,7 @@ signoff:
 	signoff run signoff/edh_top.toml || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=top handoff || echo "hand-off views" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 clean:

@@ -1,0 +1,70 @@
+# hand-off views of the signed-off top, each made from the file or run that
+# sign-off judged (HANDOFF_ROOT takes them from another checkout's build)
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_ROOT ?= .
+HANDOFF_TOP_RUN ?= $(HANDOFF_ROOT)/build/signoff/edh_top
+HANDOFF_SLICE_RUN ?= $(HANDOFF_ROOT)/build/signoff/edh_slice
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/top/results/ihp-sg13g2/edh_top/base
+HANDOFF_SLICE_GDS ?= $(HANDOFF_ROOT)/build/slice/results/ihp-sg13g2/edh_slice/base/6_final.gds
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_ROOT)/build/slice/views
+HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/constraints
+HANDOFF_CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+HANDOFF_LEFS = $(TECH_LEF) $(CELL_LEF) $(HANDOFF_SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $(HANDOFF_SLICE_VIEWS)/edh_slice.lef
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_CORNER_typ = typ_1p20V_25C
+HANDOFF_CORNER_fast = fast_1p32V_m40C
+
+HANDOFF_SESSION = $(PIN_CPUS) env CELL_LIB_DIR=$(HANDOFF_CELL_LIB_DIR) SRAM_DIR=$(HANDOFF_SRAM_DIR) \
+  SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) LEF_FILES="$(HANDOFF_LEFS)" TOP_DEF=$(HANDOFF_TOP_RESULTS)/6_final.def \
+  SPEF_DIR=$(HANDOFF_TOP_RUN)/parasitics VIEWS_DIR=$(HANDOFF)
+
+.PHONY: handoff handoff_views
+
+handoff:
+	$(MAKE) handoff_views
+
+handoff_views:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(PIN_CPUS) python3 flow/top/handoff_gds.py $(HANDOFF_TOP_RESULTS)/6_final.gds \
+	  --macro edh_slice=$(HANDOFF_SLICE_GDS) \
+	  --macro RM_IHPSG13_1P_1024x64_c2_bm_bist=$(HANDOFF_SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+	  --macro RM_IHPSG13_2P_512x32_c2_bm_bist=$(HANDOFF_SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+	  --out $(HANDOFF)/edh_top.gds
+	grep -v set_driving_cell $(HANDOFF_CONSTRAINTS)/edh_top_func.sdc > $(HANDOFF_WORK)/model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_SESSION) VIEW_CORNER=$$corner MODEL_SDC=$(HANDOFF_WORK)/model.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/top/handoff_views.tcl \
+	    > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { echo "handoff: views at $$corner failed"; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(HANDOFF_SESSION) VIEW_MODE=$$mode MODE_SDC=$(HANDOFF_CONSTRAINTS)/edh_top_$$mode.sdc \
+	    VIEW_SDC=$(HANDOFF)/edh_top_$$mode.sdc \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/top/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || { echo "handoff: $$mode constraints failed"; exit 1; }; \
+	  grep '^reference' $(HANDOFF_WORK)/sdc_$$mode.log; \
+	done
+	cp $(HANDOFF_TOP_RUN)/layout/final.v $(HANDOFF)/edh_top.v
+	cp $(HANDOFF_SLICE_RUN)/layout/final.v $(HANDOFF)/edh_slice.v
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cp $(HANDOFF_TOP_RUN)/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/edh_top_$(corner).spef && \
+	  cp $(HANDOFF_SLICE_RUN)/parasitics/$(HANDOFF_CORNER_$(corner)).spef $(HANDOFF)/edh_slice_$(corner).spef &&) true
+	python3 flow/top/handoff_manifest.py --design edh_top --dir $(HANDOFF) --root $(HANDOFF_ROOT) \
+	  --run $(HANDOFF_TOP_RUN) --run $(HANDOFF_SLICE_RUN) \
+	  --signed $(HANDOFF_TOP_RESULTS)/6_final.def --signed $(HANDOFF_TOP_RESULTS)/6_final.gds \
+	  --signed $(HANDOFF_SLICE_GDS) --signed $(HANDOFF_SLICE_VIEWS)/edh_slice.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--signed $(HANDOFF_SLICE_VIEWS)/edh_slice_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),--signed $(HANDOFF_CONSTRAINTS)/edh_top_$(mode).sdc) \
+	  --source edh_top.gds=$(HANDOFF_TOP_RESULTS)/6_final.gds \
+	  --source edh_top.lef=$(HANDOFF_TOP_RESULTS)/6_final.def \
+	  $(foreach corner,$(HANDOFF_CORNERS),\
+	    --source edh_top_$(corner).lib=$(HANDOFF_TOP_RESULTS)/6_final.def,$(HANDOFF_TOP_RUN)/parasitics/$(HANDOFF_CORNER_$(corner)).spef \
+	    --source edh_top_$(corner).spef=$(HANDOFF_TOP_RUN)/parasitics/$(HANDOFF_CORNER_$(corner)).spef \
+	    --source edh_slice_$(corner).spef=$(HANDOFF_SLICE_RUN)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),--source edh_top_$(mode).sdc=$(HANDOFF_CONSTRAINTS)/edh_top_$(mode).sdc) \
+	  --source edh_top.v=$(HANDOFF_TOP_RUN)/layout/final.v --source edh_slice.v=$(HANDOFF_SLICE_RUN)/layout/final.v
