@@ -23,10 +23,11 @@ HANDOFF_SESSION = $(PIN_CPUS) env CELL_LIB_DIR=$(HANDOFF_CELL_LIB_DIR) SRAM_DIR=
   SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) LEF_FILES="$(HANDOFF_LEFS)" TOP_DEF=$(HANDOFF_TOP_RESULTS)/6_final.def \
   SPEF_DIR=$(HANDOFF_TOP_RUN)/parasitics VIEWS_DIR=$(HANDOFF)
 
-.PHONY: handoff handoff_views
+.PHONY: handoff handoff_views handoff_check handoff_check_bad
 
 handoff:
 	$(MAKE) handoff_views
+	$(MAKE) handoff_check
 
 handoff_views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
@@ -68,3 +69,39 @@ handoff_views:
 	    --source edh_slice_$(corner).spef=$(HANDOFF_SLICE_RUN)/parasitics/$(HANDOFF_CORNER_$(corner)).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),--source edh_top_$(mode).sdc=$(HANDOFF_CONSTRAINTS)/edh_top_$(mode).sdc) \
 	  --source edh_top.v=$(HANDOFF_TOP_RUN)/layout/final.v --source edh_slice.v=$(HANDOFF_SLICE_RUN)/layout/final.v
+
+# views against each other
+# sta reads the SDCs as well, since the chip's team may time with another tool.
+HANDOFF_READERS ?= $(OPENROAD_EXE) sta
+# The memories have no fast view at -40 C, so the fast corner takes the -55 C one.
+HANDOFF_LIBRARIES = $(foreach corner,$(HANDOFF_CORNERS),\
+  --library $(corner)=$(HANDOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(HANDOFF_CORNER_$(corner)).lib \
+  --library $(corner)=$(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(subst m40C,m55C,$(HANDOFF_CORNER_$(corner))).lib \
+  --library $(corner)=$(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(subst m40C,m55C,$(HANDOFF_CORNER_$(corner))).lib)
+HANDOFF_CHECK = $(PIN_CPUS) python3 tests/check_views.py --top edh_top \
+  $(addprefix --corner ,$(HANDOFF_CORNERS)) $(foreach mode,$(HANDOFF_MODES),--sdc edh_top_$(mode).sdc) \
+  --netlist edh_top.v --netlist edh_slice.v $(HANDOFF_LIBRARIES) $(addprefix --reader ,$(HANDOFF_READERS)) \
+  --supply VDD:TopMetal2 --supply VSS:TopMetal2
+
+handoff_check:
+	$(HANDOFF_CHECK) --dir $(HANDOFF) --work $(HANDOFF_WORK)/check
+
+# each broken copy must fail the check itself (exit 1) on the fault it carries
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+
+handoff_check_bad:
+	rm -rf $(HANDOFF_BAD)
+	for fault in pin outline sdc; do \
+	  mkdir -p $(HANDOFF_BAD)/$$fault && ln -s $(abspath $(HANDOFF))/* $(HANDOFF_BAD)/$$fault/ || exit 1; \
+	done
+	python3 tests/break_views.py $(HANDOFF)/edh_top.lef --lef-pin host_valid --out $(HANDOFF_BAD)/pin/edh_top.lef
+	$(PIN_CPUS) python3 tests/break_views.py $(HANDOFF)/edh_top.gds --gds-shape --out $(HANDOFF_BAD)/outline/edh_top.gds
+	python3 tests/break_views.py $(HANDOFF)/edh_top_func.sdc --sdc-port host_valid --out $(HANDOFF_BAD)/sdc/edh_top_func.sdc
+	for case in pin:pins outline:outline sdc:sdc; do \
+	  fault=$${case%%:*}; status=0; \
+	  $(HANDOFF_CHECK) --dir $(HANDOFF_BAD)/$$fault --work $(HANDOFF_BAD)/$$fault.check \
+	    > $(HANDOFF_BAD)/$$fault.log 2>&1 || status=$$?; \
+	  grep 'FAIL' $(HANDOFF_BAD)/$$fault.log; \
+	  [ $$status -eq 1 ] || { echo "handoff_check_bad: $$fault gave exit $$status, 1 expected"; exit 1; }; \
+	  grep -q "^$${case#*:}: FAIL" $(HANDOFF_BAD)/$$fault.log || { echo "handoff_check_bad: $$fault failed elsewhere"; exit 1; }; \
+	done
