@@ -322,7 +322,7 @@ def main():
                 for corner, paths in libraries.items():
                     for reader in args.reader:
                         faults += run_sdc_session(reader, sdc, corner, paths, netlists, args.top, work)
-            print(f"sdc: {len(args.sdc)} files, {len(libraries)} corners, readers {' '.join(args.reader)}")
+            print(f"sdc: {len(args.sdc)} files, {len(libraries)} corners, {len(args.reader)} readers")
     except (CheckError, ValueError, IndexError) as error:
         print(f"views: cannot run: {error}")
         return EXIT_BROKEN
