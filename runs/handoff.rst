@@ -71,8 +71,8 @@ Each broken copy failed the check with exit 1 on its own fault alone:
 fault    first line
 ======== ======================================================================
 pin      ``pins: FAIL edh_top_slow.lib lacks 1 of the LEF's pins: host_valid_renamed``
-outline  ``outline: FAIL layer 67/0: 1 shapes past the outline by up to 0.300 um, within 1303.580 -0.300 1303.780 0.000``
-sdc      ``sdc: FAIL edh_top_func.sdc at slow in sta: Warning 366: edh_top_func.sdc line 570, port 'host_valid_renamed' not found.``
+outline  ``outline: FAIL Metal5 67/0: 1 shapes past the outline by up to 0.300 um, within 1303.580 -0.300 1303.780 0.000``
+sdc      ``sdc: FAIL edh_top_func.sdc at slow in sta: Warning 366: edh_top_func.sdc line 571, port 'host_valid_renamed' not found.``
 ======== ======================================================================
 
 The renamed pin failed in all three models and in the netlist, and the renamed
@@ -82,8 +82,8 @@ The slice's own outline
 -----------------------
 
 At the top no shape reaches past the die. The slice's final GDS, held against
-its own LEF with the same function, has shapes past the slice's outline on 17
-layers, by up to 0.63 um (TopMetal1 at the top and bottom edges), 0.39 um
+its own LEF by ``tests/check_outline.py``, has shapes past the slice's outline
+on 17 layers, by up to 0.63 um (TopMetal1 at the top and bottom edges), 0.39 um
 (NWell at the left and right edges) and 0.31 um (Metal5). The slices stand
 10 um inside the top's die, so the top's check does not see them.
 

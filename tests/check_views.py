@@ -10,6 +10,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from check_outline import layer_label, shapes_outside
+
 EXIT_PASS, EXIT_FAIL, EXIT_BROKEN = 0, 1, 2
 SDC_SESSION = Path(__file__).with_name("check_sdc.tcl")
 
@@ -165,42 +167,6 @@ def compare_pins(label, pins, reference):
     return faults
 
 
-def outside(layout, cell, outline):
-    """Layers with shapes or labels past the outline: (count, overhang in um, extent of what lies outside)."""
-    found = {}
-    inner = outline.to_itype(layout.dbu)
-    for index in layout.layer_indexes():
-        extent = cell.dbbox_per_layer(index)
-        if extent.empty() or outline.contains(extent.p1) and outline.contains(extent.p2):
-            continue
-        bands = [
-            db.DBox(extent.left, extent.bottom, extent.right, outline.bottom),
-            db.DBox(extent.left, outline.top, extent.right, extent.top),
-            db.DBox(extent.left, extent.bottom, outline.left, extent.top),
-            db.DBox(outline.right, extent.bottom, extent.right, extent.top),
-        ]
-        past = db.Region()
-        labels = []
-        for band in bands:
-            if band.width() <= 0 or band.height() <= 0:
-                continue
-            area = band.to_itype(layout.dbu)
-            past += db.Region(cell.begin_shapes_rec_overlapping(index, area)) & db.Region(area)
-            labels += [text.bbox() for text in db.Texts(cell.begin_shapes_rec_overlapping(index, area)).each()
-                       if not inner.contains(text.bbox().center())]
-        past.merge()
-        if past.is_empty() and not labels:
-            continue
-        box = past.bbox()
-        for label in labels:
-            box += label
-        box = box.to_dtype(layout.dbu)
-        overhang = max(outline.left - box.left, box.right - outline.right,
-                       outline.bottom - box.bottom, box.top - outline.top)
-        found[index] = (past.count() + len(labels), overhang, box)
-    return found
-
-
 def check_gds(path, macro, name, masters):
     layout = db.Layout()
     try:
@@ -217,10 +183,9 @@ def check_gds(path, macro, name, masters):
         faults.append(f"layout: FAIL no layout for {len(empty)} masters of the netlist: {' '.join(empty[:8])}")
     print(f"layout: {name} holds {len(masters) - len(empty)} of the netlist's {len(masters)} masters")
     outline = macro["outline"]
-    found = outside(layout, tops[0], outline)
+    found = shapes_outside(layout, tops[0], outline)
     for index, (count, overhang, box) in sorted(found.items(), key=lambda item: -item[1][1]):
-        info = layout.get_info(index)
-        faults.append(f"outline: FAIL layer {info.layer}/{info.datatype}: {count} shapes past the outline by up to "
+        faults.append(f"outline: FAIL {layer_label(layout, index)}: {count} shapes past the outline by up to "
                       f"{overhang:.3f} um, within {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}")
     print(f"outline: {name} {outline.left:.3f} {outline.bottom:.3f} {outline.right:.3f} {outline.top:.3f} um, "
           f"{len(layout.layer_indexes())} layers, {len(found)} reach past it")
