@@ -78,7 +78,7 @@ HANDOFF_LIBRARIES = $(foreach corner,$(HANDOFF_CORNERS),\
   --library $(corner)=$(HANDOFF_CELL_LIB_DIR)/sg13g2_stdcell_$(HANDOFF_CORNER_$(corner)).lib \
   --library $(corner)=$(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$(subst m40C,m55C,$(HANDOFF_CORNER_$(corner))).lib \
   --library $(corner)=$(HANDOFF_SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(subst m40C,m55C,$(HANDOFF_CORNER_$(corner))).lib)
-HANDOFF_CHECK = $(PIN_CPUS) python3 tests/check_views.py --top edh_top \
+HANDOFF_CHECK = $(PIN_CPUS) python3 -B tests/check_views.py --top edh_top \
   $(addprefix --corner ,$(HANDOFF_CORNERS)) $(foreach mode,$(HANDOFF_MODES),--sdc edh_top_$(mode).sdc) \
   --netlist edh_top.v --netlist edh_slice.v $(HANDOFF_LIBRARIES) $(addprefix --reader ,$(HANDOFF_READERS)) \
   --supply VDD:TopMetal2 --supply VSS:TopMetal2
