@@ -86,7 +86,7 @@ HANDOFF_CHECK = $(PIN_CPUS) python3 -B tests/check_views.py --top edh_top \
 handoff_check:
 	$(HANDOFF_CHECK) --dir $(HANDOFF) --work $(HANDOFF_WORK)/check
 
-# each broken copy must fail the check itself (exit 1) on the fault it carries
+# each broken copy must fail the check itself (exit 1) on its own fault alone
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 handoff_check_bad:
@@ -103,5 +103,8 @@ handoff_check_bad:
 	    > $(HANDOFF_BAD)/$$fault.log 2>&1 || status=$$?; \
 	  grep 'FAIL' $(HANDOFF_BAD)/$$fault.log; \
 	  [ $$status -eq 1 ] || { echo "handoff_check_bad: $$fault gave exit $$status, 1 expected"; exit 1; }; \
-	  grep -q "^$${case#*:}: FAIL" $(HANDOFF_BAD)/$$fault.log || { echo "handoff_check_bad: $$fault failed elsewhere"; exit 1; }; \
+	  kind=$${case#*:}; \
+	  grep -q "^$$kind: FAIL" $(HANDOFF_BAD)/$$fault.log || { echo "handoff_check_bad: $$fault not found"; exit 1; }; \
+	  if grep FAIL $(HANDOFF_BAD)/$$fault.log | grep -v -e "^$$kind: FAIL" -e "^views: FAIL" | grep -q .; then \
+	    echo "handoff_check_bad: $$fault failed other checks too"; exit 1; fi; \
 	done
