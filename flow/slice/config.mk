@@ -13,8 +13,11 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan
-export DIE_AREA = 0 0 1254.72 835.38
-export CORE_AREA = 0 0 1254.72 835.38
+# The core keeps its size from the 62% outline and sits one site and two
+# tracks in from the die, so edge cells' wells, the edge rails and their via
+# stacks stay inside the slice's boundary.
+export DIE_AREA = 0 0 1255.68 837.06
+export CORE_AREA = 0.48 0.84 1255.20 836.22
 export MAKE_TRACKS = flow/common/tracks.tcl
 export FASTROUTE_TCL = flow/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl

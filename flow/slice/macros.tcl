@@ -1,8 +1,34 @@
 set block [ord::get_db_block]
-set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set die_width [expr {double([$die xMax]) / $dbu}]
-set die_height [expr {double([$die yMax]) / $dbu}]
+
+# rows
+# The floorplan puts the rows on the row grid counted from the die's corner,
+# which drops the core's lowest row. They are made again from the core's own
+# corner, so every row and its edge cells stay 0.84 um inside the die.
+lassign $::env(CORE_AREA) core_left core_bottom core_right core_top
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set row_x [expr {round($core_left * $dbu)}]
+set row_y [expr {round($core_bottom * $dbu)}]
+set row_sites [expr {(round($core_right * $dbu) - $row_x) / $site_width}]
+set row_count [expr {(round($core_top * $dbu) - $row_y) / $row_height}]
+for {set index 0} {$index < $row_count} {incr index} {
+  set orient [expr {$index % 2 ? "MX" : "R0"}]
+  odb::dbRow_create $block ROW_$index $site $row_x [expr {$row_y + $index * $row_height}] \
+    $orient HORIZONTAL $row_sites $site_width
+}
+$block setCoreArea [odb::new_Rect $row_x $row_y [expr {$row_x + $row_sites * $site_width}] \
+  [expr {$row_y + $row_count * $row_height}]]
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 
 # the four SRAMs, in name order
 set srams {}
@@ -30,10 +56,10 @@ proc on_grid {value} {
 
 # pinwheel, pin edges toward the center
 set sites [list \
-  [list [lindex $srams 0] MX   [expr {$depth + $channel}]        0.0] \
-  [list [lindex $srams 1] R270 [expr {$die_width - $depth}]      [expr {$die_height - $length}]] \
-  [list [lindex $srams 2] R0   [expr {$die_width - $depth - $channel - $length}] [expr {$die_height - $depth}]] \
-  [list [lindex $srams 3] R90  0.0                               0.0]]
+  [list [lindex $srams 0] MX   [expr {$core_left + $depth + $channel}]           $core_bottom] \
+  [list [lindex $srams 1] R270 [expr {$core_right - $depth}]                     [expr {$core_top - $length}]] \
+  [list [lindex $srams 2] R0   [expr {$core_right - $depth - $channel - $length}] [expr {$core_top - $depth}]] \
+  [list [lindex $srams 3] R90  $core_left                                        $core_bottom]]
 
 foreach site $sites {
   lassign $site name orient x y
@@ -58,10 +84,10 @@ foreach site $sites {
     R90  { set right [expr {$right + $pin_halo - $halo}] }
     R270 { set left [expr {$left - $pin_halo + $halo}] }
   }
-  set left [expr {max($left, 0.0)}]
-  set bottom [expr {max($bottom, 0.0)}]
-  set right [expr {min($right, $die_width)}]
-  set top [expr {min($top, $die_height)}]
+  set left [expr {max($left, $core_left)}]
+  set bottom [expr {max($bottom, $core_bottom)}]
+  set right [expr {min($right, $core_right)}]
+  set top [expr {min($top, $core_top)}]
   odb::dbBlockage_create $block \
     [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]

@@ -23,8 +23,8 @@ export CORNERS = slow fast
 export LOAD_ADDITIONAL_FILES = 0
 
 # floorplan
-export DIE_AREA = 0 0 2569.44 2096.76
-export CORE_AREA = 10 10 2559.44 2086.76
+export DIE_AREA = 0 0 2571.36 2092.56
+export CORE_AREA = 10 10 2561.36 2082.56
 export MAKE_TRACKS = flow/common/tracks.tcl
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = flow/top/macro_place.tcl

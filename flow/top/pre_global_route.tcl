@@ -1,2 +1,1 @@
-source flow/top/slice_keepout.tcl
 source flow/top/block_antennas.tcl
