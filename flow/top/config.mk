@@ -40,6 +40,11 @@ export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/top/place_repair.tcl
+# Repair aims 20% inside the slew and capacitance limits. A result bank's
+# output came out at 75 fF against its 64 fF limit once sign-off had
+# extracted the routed wires, which the placement estimate had left alone.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

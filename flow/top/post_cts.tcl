@@ -19,5 +19,14 @@ set event_hold_margin 0.24
 set_input_delay -min [expr {-$event_hold_margin}] {*}[at_mean_arrival clk_core] \
   [get_ports {ev_valid[*] ev_data[*]}]
 
+# scan input hold
+# The top's own chains start from the south edge over wires just as long, and
+# scan_in[18] kept only 0.03 ns of hold at the fast corner in mode shift.
+# Their inputs get the same allowance, each against its chain's clock.
+set_input_delay -min [expr {-$event_hold_margin}] {*}[at_mean_arrival clk_core] \
+  [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay -min [expr {-$event_hold_margin}] {*}[at_mean_arrival clk_half] [get_ports {scan_in[18]}]
+set_input_delay -min [expr {-$event_hold_margin}] {*}[at_mean_arrival clk_pt] [get_ports {scan_in[19]}]
+
 repair_timing_helper
 detailed_placement
