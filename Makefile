@@ -259,15 +259,19 @@ ci_flow:
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
 
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs. Each group
+# of project checks runs with -k, so that one failure does not hide the rest.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -f $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
-	signoff run signoff/edh_slice.toml || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) LEVEL=slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
+	signoff run signoff/edh_slice.toml $(SIGNOFF_FLAGS) || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
-	signoff run signoff/edh_top.toml || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) LEVEL=top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
+	signoff run signoff/edh_top.toml $(SIGNOFF_FLAGS) || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top handoff || echo "hand-off views" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
