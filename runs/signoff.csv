@@ -2,32 +2,32 @@ name,figure,value
 edh_slice,bench_drain_cycles,2048
 edh_slice,bench_events_per_kcycle,1000
 edh_slice,bench_extract_cycles,2086
-edh_slice,cell_area_um2,259775
+edh_slice,cell_area_um2,258316
 edh_slice,core_area_um2,1.04817e+06
-edh_slice,die_area_um2,1.04817e+06
+edh_slice,die_area_um2,1.05108e+06
 edh_slice,excepted_endpoints,248
 edh_slice,exceptions,8
-edh_slice,hold_slack_ns,0.060584
+edh_slice,hold_slack_ns,0.071503
 edh_slice,max_delays_ns,18
 edh_slice,period_ns,8
-edh_slice,power_mw,39.9823
-edh_slice,setup_slack_ns,0.202085
+edh_slice,power_mw,40.0572
+edh_slice,setup_slack_ns,0.295404
 edh_slice,synth_cells,10408
 edh_slice,timed_endpoints,10674
-edh_slice,wire_length_um,710414
+edh_slice,wire_length_um,703520
 edh_top,bench_drain_cycles,2048
 edh_top,bench_events_per_kcycle,1000
 edh_top,bench_extract_cycles,2086
-edh_top,cell_area_um2,260737
-edh_top,core_area_um2,1.00217e+06
-edh_top,die_area_um2,5.3875e+06
-edh_top,excepted_endpoints,1342
+edh_top,cell_area_um2,259593
+edh_top,core_area_um2,983641
+edh_top,die_area_um2,5.38073e+06
+edh_top,excepted_endpoints,1346
 edh_top,exceptions,10
-edh_top,hold_slack_ns,0.075248
+edh_top,hold_slack_ns,0.089541
 edh_top,max_delays_ns,38
 edh_top,period_ns,8
-edh_top,power_mw,183.919
-edh_top,setup_slack_ns,1.31988
-edh_top,synth_cells,12302
-edh_top,timed_endpoints,11240
-edh_top,wire_length_um,1.55286e+06
+edh_top,power_mw,184.059
+edh_top,setup_slack_ns,1.06128
+edh_top,synth_cells,12274
+edh_top,timed_endpoints,11242
+edh_top,wire_length_um,1.56141e+06
