@@ -1,0 +1,754 @@
+=============================
+Silchar-EDH integration notes
+=============================
+
+``edh_top`` is delivered to the chip as a hard block of 2,569.44 x
+2,096.76 um. Four ``edh_slice`` partitions fill its corners and a horizontal
+spine between them holds the top's logic and the two result banks. The event
+lanes and ``clk_core`` enter on the north edge and the host, shot, phase and
+test ports leave on the south edge, both at the 40 um channel between the west
+and east slices. The pass-through enters on the west edge and leaves on the
+east edge, both at the spine. Supplies are TopMetal2 straps over the whole
+block.
+
+Every figure in this document is from run ``baseline``, the signed-off build
+of commit ``8f49160`` and its hand-off views, unless another run is named.
+Positions are in um from the block's origin, its lower left corner. Times are
+in ns.
+
+
+Outline and orientation
+=======================
+
+The block is placed in R0, as the hand-off LEF draws it
+(``FOREIGN edh_top 0 0``, ``CLASS BLOCK``, no ``SYMMETRY``). The pin edges and
+positions below assume this orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 40
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower left to upper right
+   * - ``u_slice0``
+     - ``edh_slice``
+     - R0
+     - 10.00, 1,251.38 to 1,264.72, 2,086.76
+   * - ``u_slice1``
+     - ``edh_slice``
+     - MY
+     - 1,304.72, 1,251.38 to 2,559.44, 2,086.76
+   * - ``u_slice2``
+     - ``edh_slice``
+     - MX
+     - 10.00, 10.00 to 1,264.72, 845.38
+   * - ``u_slice3``
+     - ``edh_slice``
+     - R180
+     - 1,304.72, 10.00 to 2,559.44, 845.38
+   * - ``u_result_buffer.g_bank[0]``
+     - 1024x64 SRAM
+     - R0
+     - 70.08, 892.08 to 854.56, 1,228.54
+   * - ``u_result_buffer.g_bank[1]``
+     - 1024x64 SRAM
+     - MY
+     - 1,715.04, 892.08 to 2,499.52, 1,228.54
+
+The spine runs from y = 845.38 to 1,251.38 (406 um). Each slice holds its
+own four 512x32 SRAMs. Cells, slices and banks stay at least 10 um inside the
+outline on every side.
+
+
+Pins
+====
+
+Every signal pin is a single rectangle on the block's edge, 0.20 um wide and
+0.72 um deep. A position is the centre of the pin along its edge, x for the
+north and south edges and y for the west and east edges. Metal2 and Metal4
+are vertical layers on a 0.48 um track pitch, Metal3 and Metal5 horizontal on
+0.42 um, and on the north and south edges one track position often carries a
+pin on each of its two layers. The bits of a bus do not follow their index
+along the edge, so the LEF is the reference for the position of each bit.
+The LEF has 379 signal pins.
+
+North edge
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 26 26 18
+
+   * - Pins
+     - Dir
+     - Layers (pins)
+     - Span of x
+     - Least pitch
+   * - ``ev_data[103:0]``
+     - in
+     - Metal2 (57), Metal4 (47)
+     - 1,264.80 to 1,304.64
+     - 0.48 on each layer
+   * - ``ev_valid[3:0]``
+     - in
+     - Metal2 (2), Metal4 (2)
+     - 1,283.04 to 1,286.40
+     - 0.48 on each layer
+   * - ``ev_ready[3:0]``
+     - out
+     - Metal2 (3), Metal4 (1)
+     - 1,285.92 to 1,287.36
+     - 0.48 on each layer
+   * - ``clk_core``
+     - in
+     - Metal4
+     - 1,303.68
+     -
+   * - ``rst_n``
+     - in
+     - Metal4
+     - 1,269.60
+     -
+
+South edge
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 26 26 18
+
+   * - Pins
+     - Dir
+     - Layers (pins)
+     - Span of x
+     - Least pitch
+   * - ``host_data[63:0]``
+     - out
+     - Metal2 (32), Metal4 (32)
+     - 1,289.76 to 1,304.64
+     - 0.48 on each layer
+   * - ``host_valid``
+     - out
+     - Metal2
+     - 1,289.28
+     -
+   * - ``host_ready``
+     - in
+     - Metal4
+     - 1,289.28
+     -
+   * - ``shot_fire``, ``shot_frame``
+     - out
+     - Metal2, Metal4
+     - 1,268.64
+     -
+   * - ``shot_gate``, ``shot_group``
+     - out
+     - Metal2, Metal4
+     - 1,269.12
+     -
+   * - ``shot_sync``
+     - in
+     - Metal2
+     - 1,269.60
+     -
+   * - ``phase_half``
+     - out
+     - Metal4
+     - 1,288.80
+     -
+   * - ``phase_qtr``
+     - out
+     - Metal2
+     - 1,284.48
+     -
+   * - ``scan_in[19:0]``
+     - in
+     - Metal2 (11), Metal4 (9)
+     - 1,264.80 to 1,288.80
+     - 0.48 on each layer
+   * - ``scan_out[19:0]``
+     - out
+     - Metal2 (12), Metal4 (8)
+     - 1,266.72 to 1,287.84
+     - 0.48 on each layer
+   * - ``scan_en``
+     - in
+     - Metal2
+     - 1,276.32
+     -
+   * - ``test_mode``
+     - in
+     - Metal4
+     - 1,269.60
+     -
+
+West and east edges
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 24 18 18
+
+   * - Edge
+     - Pins
+     - Dir
+     - Layers (pins)
+     - Span of y
+     - Least pitch
+   * - west
+     - ``pt_in[73:0]``
+     - in
+     - Metal3 (69), Metal5 (5)
+     - 879.48 to 1,195.32
+     - 0.42 on each layer
+   * - west
+     - ``clk_pt``
+     - in
+     - Metal3
+     - 1,017.66
+     -
+   * - west
+     - ``rst_pt_n``
+     - in
+     - Metal3
+     - 874.02
+     -
+   * - east
+     - ``pt_out[73:0]``
+     - out
+     - Metal3 (35), Metal5 (39)
+     - 879.06 to 1,193.22
+     - 0.42 on each layer
+
+The west and east pins are spread unevenly over about 320 um of the spine, and
+the gaps between neighbours on one layer range from one track to several
+microns.
+
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are pins on TopMetal2 only. Their straps run east to west
+across the block and alternate, one net every 25.2 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 12 22 22
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - Centres of the straps (y)
+     - Extent (x)
+   * - ``VDD``
+     - TopMetal2
+     - 41
+     - 6.0
+     - 50.4
+     - 61.74 to 2,077.74
+     - 10.08 to 2,559.36
+   * - ``VSS``
+     - TopMetal2
+     - 41
+     - 6.0
+     - 50.4
+     - 36.54 to 2,052.54
+     - 10.08 to 2,559.36
+
+Inside the block the straps reach the slices' TopMetal1 supply pins and the
+spine's TopMetal1 straps through vias (``flow/top/pdn.tcl``). TopMetal2 is the kit's
+top metal, so the chip's grid joins the block on TopMetal2 itself, at the
+straps. The LEF obstructs TopMetal2 from 5 um inside the edge, while the straps
+begin 10.08 um inside it, so a router that honours the obstruction cannot reach
+a strap from beside the block. The chip's grid must therefore be drawn onto the
+straps, for example as TopMetal2 straps of its own on the same tracks. No run
+of this project has made that connection.
+
+Static IR drop is limited to 3% per rail for a slice's cells. The drops of the
+two levels add, so the limit is shared as 1% at the top and 2% in a slice.
+Each level's analysis holds its supply pins ideal, every TopMetal2 strap at the
+top and every TopMetal1 strap in a slice. The chip's own drop up to the
+TopMetal2 straps therefore comes on top of the figures below, and every strap
+must be fed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+   * - top
+     - 1%
+     - 0.155% (1.86 mV)
+     - 0.118% (1.41 mV)
+   * - slice
+     - 2%
+     - 0.067% (0.80 mV)
+     - 0.032% (0.39 mV)
+
+
+Keep-outs
+=========
+
+The chip cannot route over the block on any layer. The LEF obstructs Metal1 to
+TopMetal2 from 5 um inside the outline over the whole block. In the outer
+5 um band it shows the block's own shapes as they are. Metal1 and TopMetal2
+are clear there. Metal2 to TopMetal1 are obstructed where the block's wires
+reach its pins, which is at the channel mouths on the north and south edges and
+along the spine on the west and east edges, together with a few short shapes
+elsewhere. The chip may place and route up to these shapes under the kit's
+rules.
+
+The block's own cells and macros keep 10 um from the outline, and no shape of
+its GDS lies past the outline (views check, run ``baseline``).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 12 48
+
+   * - Pin
+     - Edge
+     - Position
+     - Layer
+     - Capacitance in the models (slow, typical, fast)
+   * - ``clk_core``
+     - north
+     - x = 1,303.68
+     - Metal4
+     - 0.140, 0.125, 0.111 pF
+   * - ``clk_pt``
+     - west
+     - y = 1,017.66
+     - Metal3
+     - 0.049, 0.046, 0.044 pF
+
+``clk_core`` (125 MHz) is buffered down the north channel to the divider at
+the spine's centre. There a 2-bit counter and three matched clock gates make
+``clk_half`` (16 ns) and ``clk_qtr`` (32 ns) and start the ``clk_core`` tree,
+so the chip supplies ``clk_core`` and ``clk_pt`` only. ``phase_half`` and ``phase_qtr`` are
+registered ``clk_core`` outputs that mark the ``clk_core`` cycles ending at a
+rising edge of ``clk_half`` and ``clk_qtr``, and the host and shot ports change
+only at those edges (interface, section Conventions). ``clk_pt`` (100 MHz) is
+asynchronous to ``clk_core`` and clocks the pass-through alone, and no path
+joins the two.
+
+Insertion delay
+---------------
+
+The chip balances its tree to the block's mean clock arrival, the mean of the
+early and late arrival over every register and memory clock pin of the clock,
+the slices' included (specification, section Clocks, Port reference). The
+port budgets count from the register nearest that mean.
+
+.. list-table:: Flat timing of run ``baseline``, 5% OCV, in ns
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Clock
+     - Corner
+     - Pins
+     - Mean (port reference)
+     - Earliest (early)
+     - Latest (late)
+   * - ``clk_core``
+     - slow
+     - 11,485
+     - 3.105
+     - 2.854
+     - 3.533
+   * - ``clk_core``
+     - fast
+     - 11,485
+     - 1.250
+     - 1.147
+     - 1.424
+   * - ``clk_half``
+     - slow
+     - 443
+     - 3.298
+     - 3.045
+     - 3.894
+   * - ``clk_half``
+     - fast
+     - 443
+     - 1.330
+     - 1.245
+     - 1.530
+   * - ``clk_qtr``
+     - slow
+     - 61
+     - 3.388
+     - 3.195
+     - 3.582
+   * - ``clk_qtr``
+     - fast
+     - 61
+     - 1.329
+     - 1.252
+     - 1.405
+   * - ``clk_pt``
+     - slow
+     - 224
+     - 1.326
+     - 1.203
+     - 1.443
+   * - ``clk_pt``
+     - fast
+     - 224
+     - 0.598
+     - 0.540
+     - 0.674
+
+Flat timing runs at the slow and fast corners only. The hand-off models give
+each clock pin a ``min_clock_tree_path`` and ``max_clock_tree_path`` table
+over its input transition. At 0.097 ns they read as follows.
+
+.. list-table:: Hand-off models of run ``baseline``, rising clock, in ns
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pin
+     - Corner
+     - Minimum
+     - Maximum
+     - Flat mean
+   * - ``clk_core``
+     - slow
+     - 2.667
+     - 3.494
+     - 3.105
+   * - ``clk_core``
+     - typical
+     - 1.690
+     - 2.166
+     -
+   * - ``clk_core``
+     - fast
+     - 1.127
+     - 1.412
+     - 1.250
+   * - ``clk_pt``
+     - slow
+     - 1.210
+     - 1.318
+     - 1.326
+   * - ``clk_pt``
+     - typical
+     - 0.810
+     - 0.897
+     -
+   * - ``clk_pt``
+     - fast
+     - 0.571
+     - 0.645
+     - 0.598
+
+The models span a wider range than flat timing and were not compared with it.
+
+The hand-off SDCs resolve each port reference to a register of the top, with
+the slices read as timing models, so their reference for ``clk_core`` is the
+mean of the top's own 1,801 registers. That mean is 3.295 at the slow corner
+and 1.328 at the fast corner, 0.190 and 0.078 later than the whole block's.
+For ``clk_half`` the two references are 3.415 and 3.298 at the slow corner.
+For ``clk_qtr`` and ``clk_pt``, which clock nothing in the slices, they agree.
+A chip that times the block with these SDCs must allow for this difference on
+the ``clk_core`` and ``clk_half`` ports.
+
+In mode shift the tester drives one shift clock into both ``clk_core`` and
+``clk_pt``. The divider's gates then pass every edge, so ``clk_half`` and
+``clk_qtr`` follow it.
+
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer on each clock that they reset (the slices hold their
+own). In ``test_mode`` each synchronizer is bypassed by the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 20 20
+
+   * - Pin
+     - Edge
+     - Clears
+     - Keeps running
+     - Minimum low time
+   * - ``rst_n``
+     - north
+     - The histogrammer, in the top and in the four slices (``clk_core``,
+       ``clk_half`` and ``clk_qtr`` domains).
+     - the pass-through
+     - 8 ``clk_core`` cycles (64 ns)
+   * - ``rst_pt_n``
+     - west
+     - The three pass-through stages.
+     - the histogrammer
+     - 2 ``clk_pt`` cycles (20 ns)
+
+Either reset may be applied alone in any cycle. The core reset is released at
+the second or third ``clk_core`` edge after ``rst_n`` rises, and the lanes are
+ready one edge later. Each slice then spends 512 ``clk_core`` cycles writing
+its pixels with ``ev_ready`` low, and the first frame starts only after the
+lanes have been quiet for 64 ``clk_core`` cycles (specification, section
+Resets). After ``rst_pt_n`` the first word taken at
+``pt_in`` reaches ``pt_out`` three ``clk_pt`` edges later.
+
+The constraints hold each reset pin to every synchronizer within one period of
+its fastest clock, 8.0 ns for ``rst_n`` and 10.0 ns for ``rst_pt_n``, with no
+hold check. In mode shift both are held high and bounded to 20.0 ns.
+
+
+Port budgets
+============
+
+Each input is driven by ``sg13g2_buf_4`` and each output drives 20 fF in both
+modes. Budgets are external delays counted from the port reference of their
+clock. Every minimum delay is 0 ns. The block therefore holds each output
+until the reference register's clock arrival, and it needs each input to hold
+until then as well. Slacks are from flat timing of run ``baseline``, the worst port
+of each group.
+
+.. list-table:: Mode func
+   :header-rows: 1
+   :widths: 30 12 12 12 17 17
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``ev_valid[3:0]``
+     - clk_core
+     - 3.5
+     -
+     - +2.157
+     - +0.046
+   * - ``ev_data[103:0]``
+     - clk_core
+     - 3.5
+     -
+     - +1.903
+     - +0.000
+   * - ``ev_ready[3:0]``
+     - clk_core
+     -
+     - 3.5
+     - +2.657
+     - +0.299
+   * - ``phase_half``, ``phase_qtr``
+     - clk_core
+     -
+     - 3.5
+     - +2.130
+     - +0.409
+   * - ``host_ready``
+     - clk_half
+     - 6.9
+     -
+     - +4.523
+     - +0.186
+   * - ``host_valid``, ``host_data[63:0]``
+     - clk_half
+     -
+     - 6.9
+     - +7.205
+     - +0.264
+   * - ``shot_sync``
+     - clk_qtr
+     - 12.0
+     -
+     - +16.340
+     - +0.247
+   * - ``shot_fire``, ``shot_gate``, ``shot_group``, ``shot_frame``
+     - clk_qtr
+     -
+     - 12.0
+     - +17.465
+     - +0.257
+   * - ``pt_in[73:0]``
+     - clk_pt
+     - 5.0
+     -
+     - +3.438
+     - +0.086
+   * - ``pt_out[73:0]``
+     - clk_pt
+     -
+     - 4.5
+     - +3.543
+     - +0.146
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - see below
+     - 2.0
+     - 2.0
+     - +2.690
+     - +0.054
+
+In mode func the scan ports carry no data, and their short budgets keep them
+constrained. ``scan_in[3]``, ``[7]``, ``[11]``, ``[15]`` and ``[18]`` count
+from ``clk_half``, ``scan_in[19]`` and ``scan_out[19]`` from ``clk_pt``, and
+the rest from ``clk_core``. ``scan_en`` and ``test_mode`` are static and held
+low.
+
+In mode shift every port has 12.0 ns in and out, 30% of the 40 ns shift
+period. The ports of the pass-through and of chain 19 count from the shift
+clock at ``clk_pt`` and all others from the shift clock at ``clk_core``.
+``scan_en`` and ``test_mode`` are held high.
+
+The event inputs have the least hold margin. They reach their lane registers
+over about 900 um of wire from the north pins, and the layout's hold repair
+aims 0.24 ns above the port reference on them (``runs/top_event_hold.rst``).
+The margin in the table holds only if the chip's registers that launch them
+are clocked no earlier than the mean arrival in the insertion delay table.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 24
+
+   * - Mode
+     - Clocks
+     - ``test_mode``
+     - ``scan_en``
+     - Resets
+   * - func
+     - ``clk_core`` with ``clk_half`` and ``clk_qtr`` from the divider,
+       and ``clk_pt``
+     - 0
+     - 0
+     - through the synchronizers
+   * - shift
+     - one 40 ns shift clock on ``clk_core`` and ``clk_pt``
+     - 1
+     - 1
+     - pins held high
+
+Every register is on a chain. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and its length is its number of flip-flops, since a lockup
+latch adds no shift cycle.
+
+.. list-table:: Chains of run ``baseline``
+   :header-rows: 1
+   :widths: 14 22 14 14 36
+
+   * - Chains
+     - Level
+     - Flip-flops
+     - Lockup latches
+     - Registers, in shift order
+   * - 4s, 4s+1, 4s+2
+     - slice s (``u_slice0`` to ``u_slice3``)
+     - 620 each
+     - 0
+     - the slice's ``clk_core`` registers
+   * - 4s+3
+     - slice s
+     - 619
+     - 1
+     - the slice's ``clk_half`` registers, then ``clk_core``
+   * - 16, 17
+     - top
+     - 600 each
+     - 0
+     - the top's ``clk_core`` registers
+   * - 18
+     - top
+     - 839
+     - 2
+     - the top's ``clk_half``, ``clk_qtr`` and ``clk_core`` registers, in
+       that order
+   * - 19
+     - top
+     - 224
+     - 0
+     - the ``clk_pt`` registers (pass-through and its synchronizer)
+
+A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one
+clock tree to the next, and no chain ends on a synchronizer's first stage. The
+scan shift simulation of run ``baseline`` shifted every chain of the final
+netlist from its ``scan_in`` to its ``scan_out`` with every bit right.
+
+
+Memories
+========
+
+The wrappers in ``rtl/lib/`` tie every BIST input of the 18 SRAMs inactive
+(``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs, and the
+``B_BIST_*`` inputs of the 512x32 SRAMs, all to 0). The block therefore offers
+no memory test. The SRAM arrays are not covered by scan, and no port of the
+block reaches them other than through its normal function. A memory test of
+the chip cannot cover them unless the block is changed.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the signed-off block into
+``build/handoff/``. Each is made from a file or run that sign-off judged, as
+the README and ``flow/handoff.mk`` describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Made from
+   * - ``edh_top.gds``
+     - The top's final GDS, with the slice and SRAM layouts that its flow
+       merged in, copied once they match the slice's final GDS and the kit's
+       SRAM files.
+   * - ``edh_top.lef``
+     - The final DEF, as an abstract with pins, supplies and obstructions.
+   * - ``edh_top_slow.lib``, ``edh_top_typ.lib``, ``edh_top_fast.lib``
+     - The final DEF and sign-off's parasitics of each corner, from the
+       ``func`` constraints without driving cells and with the test pins free.
+   * - ``edh_top_func.sdc``, ``edh_top_shift.sdc``
+     - The constraints of each mode with every value resolved, port
+       references included.
+   * - ``edh_top.v``, ``edh_slice.v``
+     - The final netlists of both sign-off runs, without supply connections.
+   * - ``edh_top_CORNER.spef``, ``edh_slice_CORNER.spef``
+     - Sign-off's extraction at the slow, typical and fast corners.
+   * - ``manifest.txt``
+     - Size and SHA-256 of each view, the commit, and each run's verdict.
+
+``make handoff_check`` then holds the views to each other. It fails when a GDS
+shape lies past the LEF's outline, when the LEF, a model and the netlist differ
+in a signal pin, bus bit or direction, when ``VDD`` or ``VSS`` is missing from
+TopMetal2, or when an SDC gives a warning or an error when read and timed at
+each corner.
+
+
+Not checked
+===========
+
+* The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in
+  ``signoff/edh_top.toml``). The slices pass them at their own level.
+* Metal density, at both levels.
+* Timing simulation of the netlists with delays.
+* Scan capture. Only modes func and shift are timed, no test patterns were
+  generated and the fault coverage is not known.
+* Memory test, since the SRAMs' BIST inputs are tied off.
+* The connection of a chip grid to the TopMetal2 straps.
+* The LEF's pin shapes against the GDS, the SPEF files against the netlists
+  and the models against flat timing.
+* Flat timing in mode shift, which reports skew only. The shift ports are
+  timed against the top's own reference in its sign-off.
+* Dynamic supply noise. The IR-drop analysis is static.
