@@ -2,17 +2,17 @@
 Silchar-EDH integration notes
 =============================
 
-``edh_top`` is delivered to the chip as a hard block of 2,569.44 x
-2,096.76 um. Four ``edh_slice`` partitions fill its corners and a horizontal
+``edh_top`` is delivered to the chip as a hard block of 2,571.36 x
+2,092.56 um. Four ``edh_slice`` partitions fill its corners and a horizontal
 spine between them holds the top's logic and the two result banks. The event
-lanes and ``clk_core`` enter on the north edge and the host, shot, phase and
-test ports leave on the south edge, both at the 40 um channel between the west
+lanes and ``clk_core`` enter on the north edge, and the host, shot, phase and
+test ports sit on the south edge, both at the 40 um channel between the west
 and east slices. The pass-through enters on the west edge and leaves on the
 east edge, both at the spine. Supplies are TopMetal2 straps over the whole
 block.
 
-Every figure in this document is from run ``baseline``, the signed-off build
-of commit ``8f49160`` and its hand-off views, unless another run is named.
+Every figure in this document is from run ``release``, the ``make signoff``
+of commit ``8efa869`` with its hand-off views, unless another run is named.
 Positions are in um from the block's origin, its lower left corner. Times are
 in ns.
 
@@ -35,38 +35,39 @@ positions below assume this orientation.
    * - ``u_slice0``
      - ``edh_slice``
      - R0
-     - 10.00, 1,251.38 to 1,264.72, 2,086.76
+     - 10.00, 1,245.50 to 1,265.68, 2,082.56
    * - ``u_slice1``
      - ``edh_slice``
      - MY
-     - 1,304.72, 1,251.38 to 2,559.44, 2,086.76
+     - 1,305.68, 1,245.50 to 2,561.36, 2,082.56
    * - ``u_slice2``
      - ``edh_slice``
      - MX
-     - 10.00, 10.00 to 1,264.72, 845.38
+     - 10.00, 10.00 to 1,265.68, 847.06
    * - ``u_slice3``
      - ``edh_slice``
      - R180
-     - 1,304.72, 10.00 to 2,559.44, 845.38
+     - 1,305.68, 10.00 to 2,561.36, 847.06
    * - ``u_result_buffer.g_bank[0]``
      - 1024x64 SRAM
      - R0
-     - 70.08, 892.08 to 854.56, 1,228.54
+     - 70.08, 888.30 to 854.56, 1,224.76
    * - ``u_result_buffer.g_bank[1]``
      - 1024x64 SRAM
      - MY
-     - 1,715.04, 892.08 to 2,499.52, 1,228.54
+     - 1,716.96, 888.30 to 2,501.44, 1,224.76
 
-The spine runs from y = 845.38 to 1,251.38 (406 um). Each slice holds its
-own four 512x32 SRAMs. Cells, slices and banks stay at least 10 um inside the
-outline on every side.
+The spine runs from y = 847.06 to 1,245.50 (398.44 um), and the channel
+between the west and east slices from x = 1,265.68 to 1,305.68. Each slice
+holds its own four 512x32 SRAMs. Cells, slices and banks stay at least 10 um
+inside the outline on every side.
 
 
 Pins
 ====
 
 Every signal pin is a single rectangle on the block's edge, 0.20 um wide and
-0.72 um deep. A position is the centre of the pin along its edge, x for the
+0.72 um deep. A position is the center of the pin along its edge, x for the
 north and south edges and y for the west and east edges. Metal2 and Metal4
 are vertical layers on a 0.48 um track pitch, Metal3 and Metal5 horizontal on
 0.42 um, and on the north and south edges one track position often carries a
@@ -89,27 +90,27 @@ North edge
    * - ``ev_data[103:0]``
      - in
      - Metal2 (57), Metal4 (47)
-     - 1,264.80 to 1,304.64
+     - 1,265.76 to 1,305.60
      - 0.48 on each layer
    * - ``ev_valid[3:0]``
      - in
-     - Metal2 (2), Metal4 (2)
-     - 1,283.04 to 1,286.40
-     - 0.48 on each layer
+     - Metal2 (3), Metal4 (1)
+     - 1,275.84 to 1,287.84
+     - 0.48 on Metal2
    * - ``ev_ready[3:0]``
      - out
-     - Metal2 (3), Metal4 (1)
-     - 1,285.92 to 1,287.36
-     - 0.48 on each layer
+     - Metal2 (2), Metal4 (2)
+     - 1,282.08 to 1,288.32
+     - 0.48 on Metal4
    * - ``clk_core``
      - in
      - Metal4
-     - 1,303.68
+     - 1,305.60
      -
    * - ``rst_n``
      - in
      - Metal4
-     - 1,269.60
+     - 1,271.04
      -
 
 South edge
@@ -127,62 +128,57 @@ South edge
    * - ``host_data[63:0]``
      - out
      - Metal2 (32), Metal4 (32)
-     - 1,289.76 to 1,304.64
+     - 1,290.72 to 1,305.60
      - 0.48 on each layer
    * - ``host_valid``
      - out
      - Metal2
-     - 1,289.28
+     - 1,290.24
      -
    * - ``host_ready``
      - in
      - Metal4
-     - 1,289.28
+     - 1,290.24
      -
    * - ``shot_fire``, ``shot_frame``
      - out
      - Metal2, Metal4
-     - 1,268.64
+     - 1,269.60
      -
    * - ``shot_gate``, ``shot_group``
      - out
      - Metal2, Metal4
-     - 1,269.12
+     - 1,270.08
      -
    * - ``shot_sync``
      - in
      - Metal2
-     - 1,269.60
+     - 1,270.56
      -
-   * - ``phase_half``
+   * - ``phase_qtr``, ``phase_half``
      - out
-     - Metal4
-     - 1,288.80
-     -
-   * - ``phase_qtr``
-     - out
-     - Metal2
-     - 1,284.48
+     - Metal2, Metal4
+     - 1,289.76
      -
    * - ``scan_in[19:0]``
      - in
-     - Metal2 (11), Metal4 (9)
-     - 1,264.80 to 1,288.80
+     - Metal2 (10), Metal4 (10)
+     - 1,265.76 to 1,289.28
      - 0.48 on each layer
    * - ``scan_out[19:0]``
      - out
-     - Metal2 (12), Metal4 (8)
-     - 1,266.72 to 1,287.84
+     - Metal2 (11), Metal4 (9)
+     - 1,267.68 to 1,287.36
      - 0.48 on each layer
    * - ``scan_en``
      - in
      - Metal2
-     - 1,276.32
+     - 1,279.20
      -
    * - ``test_mode``
      - in
      - Metal4
-     - 1,269.60
+     - 1,270.56
      -
 
 West and east edges
@@ -201,31 +197,29 @@ West and east edges
    * - west
      - ``pt_in[73:0]``
      - in
-     - Metal3 (69), Metal5 (5)
-     - 879.48 to 1,195.32
-     - 0.42 on each layer
+     - Metal3 (66), Metal5 (8)
+     - 874.44 to 1,194.06
+     - 0.42 on Metal3
    * - west
      - ``clk_pt``
      - in
      - Metal3
-     - 1,017.66
+     - 1,016.40
      -
    * - west
      - ``rst_pt_n``
      - in
      - Metal3
-     - 874.02
+     - 871.08
      -
    * - east
      - ``pt_out[73:0]``
      - out
-     - Metal3 (35), Metal5 (39)
-     - 879.06 to 1,193.22
+     - Metal3 (32), Metal5 (42)
+     - 874.44 to 1,194.06
      - 0.42 on each layer
 
-The west and east pins are spread unevenly over about 320 um of the spine, and
-the gaps between neighbours on one layer range from one track to several
-microns.
+The west and east pins are spread unevenly over about 320 um of the spine.
 
 
 Supplies
@@ -243,7 +237,7 @@ across the block and alternate, one net every 25.2 um.
      - Straps
      - Width
      - Pitch
-     - Centres of the straps (y)
+     - Centers of the straps (y)
      - Extent (x)
    * - ``VDD``
      - TopMetal2
@@ -251,30 +245,30 @@ across the block and alternate, one net every 25.2 um.
      - 6.0
      - 50.4
      - 61.74 to 2,077.74
-     - 10.08 to 2,559.36
+     - 10.08 to 2,561.28
    * - ``VSS``
      - TopMetal2
      - 41
      - 6.0
      - 50.4
      - 36.54 to 2,052.54
-     - 10.08 to 2,559.36
+     - 10.08 to 2,561.28
 
 Inside the block the straps reach the slices' TopMetal1 supply pins and the
-spine's TopMetal1 straps through vias (``flow/top/pdn.tcl``). TopMetal2 is the kit's
-top metal, so the chip's grid joins the block on TopMetal2 itself, at the
+spine's TopMetal1 straps through vias (``flow/top/pdn.tcl``). TopMetal2 is the
+kit's top metal, so the chip's grid joins the block on TopMetal2 itself, at the
 straps. The LEF obstructs TopMetal2 from 5 um inside the edge, while the straps
-begin 10.08 um inside it, so a router that honours the obstruction cannot reach
+begin 10.08 um inside it, so a router that honors the obstruction cannot reach
 a strap from beside the block. The chip's grid must therefore be drawn onto the
 straps, for example as TopMetal2 straps of its own on the same tracks. No run
 of this project has made that connection.
 
 Static IR drop is limited to 3% per rail for a slice's cells. The drops of the
 two levels add, so the limit is shared as 1% at the top and 2% in a slice.
-Each level's analysis holds its supply pins ideal, every TopMetal2 strap at the
-top and every TopMetal1 strap in a slice. The chip's own drop up to the
-TopMetal2 straps therefore comes on top of the figures below, and every strap
-must be fed.
+Each level's analysis takes its own supply pins as ideal sources, which are the
+41 TopMetal2 straps of each net at the top and the 76 TopMetal1 straps of each
+net in a slice. The chip's own drop up to the TopMetal2 straps therefore comes
+on top of the figures below (run ``release``), and every strap must be fed.
 
 .. list-table::
    :header-rows: 1
@@ -286,12 +280,12 @@ must be fed.
      - ``VSS``
    * - top
      - 1%
-     - 0.155% (1.86 mV)
-     - 0.118% (1.41 mV)
+     - 0.162% (1.94 mV)
+     - 0.143% (1.71 mV)
    * - slice
      - 2%
-     - 0.067% (0.80 mV)
-     - 0.032% (0.39 mV)
+     - 0.040% (0.49 mV)
+     - 0.027% (0.32 mV)
 
 
 Keep-outs
@@ -299,15 +293,17 @@ Keep-outs
 
 The chip cannot route over the block on any layer. The LEF obstructs Metal1 to
 TopMetal2 from 5 um inside the outline over the whole block. In the outer
-5 um band it shows the block's own shapes as they are. Metal1 and TopMetal2
-are clear there. Metal2 to TopMetal1 are obstructed where the block's wires
-reach its pins, which is at the channel mouths on the north and south edges and
-along the spine on the west and east edges, together with a few short shapes
-elsewhere. The chip may place and route up to these shapes under the kit's
-rules.
+5 um band it shows the block's own shapes as they are, so a router that reads
+the LEF keeps its spacing to them. Metal1 and TopMetal2 are clear in the band.
+Metal2 to TopMetal1 are obstructed where the block's wires reach its pins, at
+the channel mouths on the north and south edges and along the spine on the
+west and east edges. Some of the block's own wires also run in its margin, and
+these show in the band as well, for example on Metal5 along the whole north
+edge and on Metal4 along the west edge beside ``u_slice0``.
 
-The block's own cells and macros keep 10 um from the outline, and no shape of
-its GDS lies past the outline (views check, run ``baseline``).
+The block's cells and macros keep 10 um from the outline, and no shape of its
+GDS lies past the outline (views check, run ``release``). No halo beyond the
+outline is needed by the block itself.
 
 
 Clocks
@@ -324,24 +320,24 @@ Clocks
      - Capacitance in the models (slow, typical, fast)
    * - ``clk_core``
      - north
-     - x = 1,303.68
+     - x = 1,305.60
      - Metal4
-     - 0.140, 0.125, 0.111 pF
+     - 0.117, 0.105, 0.094 pF
    * - ``clk_pt``
      - west
-     - y = 1,017.66
+     - y = 1,016.40
      - Metal3
-     - 0.049, 0.046, 0.044 pF
+     - 0.042, 0.039, 0.037 pF
 
 ``clk_core`` (125 MHz) is buffered down the north channel to the divider at
-the spine's centre. There a 2-bit counter and three matched clock gates make
+the spine's center. There a 2-bit counter and three matched clock gates make
 ``clk_half`` (16 ns) and ``clk_qtr`` (32 ns) and start the ``clk_core`` tree,
-so the chip supplies ``clk_core`` and ``clk_pt`` only. ``phase_half`` and ``phase_qtr`` are
-registered ``clk_core`` outputs that mark the ``clk_core`` cycles ending at a
-rising edge of ``clk_half`` and ``clk_qtr``, and the host and shot ports change
-only at those edges (interface, section Conventions). ``clk_pt`` (100 MHz) is
-asynchronous to ``clk_core`` and clocks the pass-through alone, and no path
-joins the two.
+so the chip supplies ``clk_core`` and ``clk_pt`` only. ``phase_half`` and
+``phase_qtr`` are registered ``clk_core`` outputs that mark the ``clk_core``
+cycles ending at a rising edge of ``clk_half`` and ``clk_qtr``. The host and
+shot ports change only at those edges (interface, section Conventions).
+``clk_pt`` (100 MHz) is asynchronous to ``clk_core`` and clocks the
+pass-through alone, and no path joins the two.
 
 Insertion delay
 ---------------
@@ -349,9 +345,10 @@ Insertion delay
 The chip balances its tree to the block's mean clock arrival, the mean of the
 early and late arrival over every register and memory clock pin of the clock,
 the slices' included (specification, section Clocks, Port reference). The
-port budgets count from the register nearest that mean.
+port budgets count from the register nearest that mean. The lockup latches are
+not counted.
 
-.. list-table:: Flat timing of run ``baseline``, 5% OCV, in ns
+.. list-table:: Flat timing of run ``release``, 5% OCV, in ns
    :header-rows: 1
    :widths: 16 12 12 20 20 20
 
@@ -364,57 +361,57 @@ port budgets count from the register nearest that mean.
    * - ``clk_core``
      - slow
      - 11,485
-     - 3.105
-     - 2.854
-     - 3.533
+     - 2.228
+     - 1.994
+     - 2.506
    * - ``clk_core``
      - fast
      - 11,485
-     - 1.250
-     - 1.147
-     - 1.424
+     - 0.943
+     - 0.846
+     - 1.055
    * - ``clk_half``
      - slow
      - 443
-     - 3.298
-     - 3.045
-     - 3.894
+     - 2.314
+     - 2.110
+     - 2.864
    * - ``clk_half``
      - fast
      - 443
-     - 1.330
-     - 1.245
-     - 1.530
+     - 0.949
+     - 0.874
+     - 1.149
    * - ``clk_qtr``
      - slow
      - 61
-     - 3.388
-     - 3.195
-     - 3.582
+     - 2.450
+     - 2.306
+     - 2.595
    * - ``clk_qtr``
      - fast
      - 61
-     - 1.329
-     - 1.252
-     - 1.405
+     - 0.950
+     - 0.891
+     - 1.006
    * - ``clk_pt``
      - slow
      - 224
-     - 1.326
-     - 1.203
-     - 1.443
+     - 1.051
+     - 0.970
+     - 1.178
    * - ``clk_pt``
      - fast
      - 224
-     - 0.598
-     - 0.540
-     - 0.674
+     - 0.440
+     - 0.386
+     - 0.488
 
 Flat timing runs at the slow and fast corners only. The hand-off models give
 each clock pin a ``min_clock_tree_path`` and ``max_clock_tree_path`` table
 over its input transition. At 0.097 ns they read as follows.
 
-.. list-table:: Hand-off models of run ``baseline``, rising clock, in ns
+.. list-table:: Hand-off models of run ``release``, rising clock, in ns
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -425,45 +422,45 @@ over its input transition. At 0.097 ns they read as follows.
      - Flat mean
    * - ``clk_core``
      - slow
-     - 2.667
-     - 3.494
-     - 3.105
+     - 1.843
+     - 2.547
+     - 2.228
    * - ``clk_core``
      - typical
-     - 1.690
-     - 2.166
+     - 1.198
+     - 1.596
      -
    * - ``clk_core``
      - fast
-     - 1.127
-     - 1.412
-     - 1.250
+     - 0.832
+     - 1.058
+     - 0.943
    * - ``clk_pt``
      - slow
-     - 1.210
-     - 1.318
-     - 1.326
+     - 0.978
+     - 1.078
+     - 1.051
    * - ``clk_pt``
      - typical
-     - 0.810
-     - 0.897
+     - 0.623
+     - 0.680
      -
    * - ``clk_pt``
      - fast
-     - 0.571
-     - 0.645
-     - 0.598
+     - 0.414
+     - 0.472
+     - 0.440
 
-The models span a wider range than flat timing and were not compared with it.
+The models were not compared with flat timing.
 
 The hand-off SDCs resolve each port reference to a register of the top, with
 the slices read as timing models, so their reference for ``clk_core`` is the
-mean of the top's own 1,801 registers. That mean is 3.295 at the slow corner
-and 1.328 at the fast corner, 0.190 and 0.078 later than the whole block's.
-For ``clk_half`` the two references are 3.415 and 3.298 at the slow corner.
-For ``clk_qtr`` and ``clk_pt``, which clock nothing in the slices, they agree.
-A chip that times the block with these SDCs must allow for this difference on
-the ``clk_core`` and ``clk_half`` ports.
+mean of the top's own 1,801 registers. That mean is 2.304 at the slow corner
+and 0.926 at the fast corner, 0.076 later and 0.017 earlier than the whole
+block's. For ``clk_half`` the SDCs' references are 2.419 and 0.974, against
+2.314 and 0.949. For ``clk_qtr`` and ``clk_pt``, which clock nothing in the
+slices, the two agree. A chip that times the block with these SDCs must allow
+for this difference on the ``clk_core`` and ``clk_half`` ports.
 
 In mode shift the tester drives one shift clock into both ``clk_core`` and
 ``clk_pt``. The divider's gates then pass every edge, so ``clk_half`` and
@@ -503,8 +500,8 @@ the second or third ``clk_core`` edge after ``rst_n`` rises, and the lanes are
 ready one edge later. Each slice then spends 512 ``clk_core`` cycles writing
 its pixels with ``ev_ready`` low, and the first frame starts only after the
 lanes have been quiet for 64 ``clk_core`` cycles (specification, section
-Resets). After ``rst_pt_n`` the first word taken at
-``pt_in`` reaches ``pt_out`` three ``clk_pt`` edges later.
+Resets). After ``rst_pt_n`` the first word taken at ``pt_in`` reaches
+``pt_out`` three ``clk_pt`` edges later.
 
 The constraints hold each reset pin to every synchronizer within one period of
 its fastest clock, 8.0 ns for ``rst_n`` and 10.0 ns for ``rst_pt_n``, with no
@@ -518,8 +515,8 @@ Each input is driven by ``sg13g2_buf_4`` and each output drives 20 fF in both
 modes. Budgets are external delays counted from the port reference of their
 clock. Every minimum delay is 0 ns. The block therefore holds each output
 until the reference register's clock arrival, and it needs each input to hold
-until then as well. Slacks are from flat timing of run ``baseline``, the worst port
-of each group.
+until then as well. Slacks are from flat timing of run ``release``, read for the
+worst port of each group.
 
 .. list-table:: Mode func
    :header-rows: 1
@@ -535,68 +532,68 @@ of each group.
      - clk_core
      - 3.5
      -
-     - +2.157
-     - +0.046
+     - +1.142
+     - +0.284
    * - ``ev_data[103:0]``
      - clk_core
      - 3.5
      -
-     - +1.903
-     - +0.000
+     - +1.187
+     - +0.252
    * - ``ev_ready[3:0]``
      - clk_core
      -
      - 3.5
-     - +2.657
-     - +0.299
+     - +2.656
+     - +0.230
    * - ``phase_half``, ``phase_qtr``
      - clk_core
      -
      - 3.5
-     - +2.130
-     - +0.409
+     - +2.043
+     - +0.243
    * - ``host_ready``
      - clk_half
      - 6.9
      -
-     - +4.523
-     - +0.186
+     - +4.004
+     - +0.228
    * - ``host_valid``, ``host_data[63:0]``
      - clk_half
      -
      - 6.9
-     - +7.205
-     - +0.264
+     - +6.952
+     - +0.257
    * - ``shot_sync``
      - clk_qtr
      - 12.0
      -
-     - +16.340
-     - +0.247
+     - +16.324
+     - +0.290
    * - ``shot_fire``, ``shot_gate``, ``shot_group``, ``shot_frame``
      - clk_qtr
      -
      - 12.0
-     - +17.465
-     - +0.257
+     - +17.566
+     - +0.264
    * - ``pt_in[73:0]``
      - clk_pt
      - 5.0
      -
-     - +3.438
-     - +0.086
+     - +3.573
+     - +0.090
    * - ``pt_out[73:0]``
      - clk_pt
      -
      - 4.5
-     - +3.543
-     - +0.146
+     - +3.329
+     - +0.187
    * - ``scan_in[19:0]``, ``scan_out[19:0]``
      - see below
      - 2.0
      - 2.0
-     - +2.690
-     - +0.054
+     - +2.579
+     - +0.217
 
 In mode func the scan ports carry no data, and their short budgets keep them
 constrained. ``scan_in[3]``, ``[7]``, ``[11]``, ``[15]`` and ``[18]`` count
@@ -609,11 +606,13 @@ period. The ports of the pass-through and of chain 19 count from the shift
 clock at ``clk_pt`` and all others from the shift clock at ``clk_core``.
 ``scan_en`` and ``test_mode`` are held high.
 
-The event inputs have the least hold margin. They reach their lane registers
-over about 900 um of wire from the north pins, and the layout's hold repair
-aims 0.24 ns above the port reference on them (``runs/top_event_hold.rst``).
-The margin in the table holds only if the chip's registers that launch them
-are clocked no earlier than the mean arrival in the insertion delay table.
+The least hold margin is at ``pt_in``. The event inputs and the top's own scan
+inputs (``scan_in[19:16]``) reach their registers over long wires from the
+north and south pins, so the layout's hold repair counts them 0.24 ns earlier
+than the port reference (``flow/top/post_cts.tcl``,
+``runs/top_event_hold.rst``). Every margin in the table assumes that the
+chip's registers at the other end of the port are clocked at the port
+reference, the mean arrival in the insertion delay table.
 
 
 Scan
@@ -644,7 +643,7 @@ Every register is on a chain. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``, and its length is its number of flip-flops, since a lockup
 latch adds no shift cycle.
 
-.. list-table:: Chains of run ``baseline``
+.. list-table:: Chains of run ``release``
    :header-rows: 1
    :widths: 14 22 14 14 36
 
@@ -682,7 +681,7 @@ latch adds no shift cycle.
 
 A lockup latch (``sg13g2_dllrq_1``) stands wherever a chain passes from one
 clock tree to the next, and no chain ends on a synchronizer's first stage. The
-scan shift simulation of run ``baseline`` shifted every chain of the final
+scan shift simulation of run ``release`` shifted every chain of the final
 netlist from its ``scan_in`` to its ``scan_out`` with every bit right.
 
 
@@ -743,8 +742,8 @@ Not checked
   ``signoff/edh_top.toml``). The slices pass them at their own level.
 * Metal density, at both levels.
 * Timing simulation of the netlists with delays.
-* Scan capture. Only modes func and shift are timed, no test patterns were
-  generated and the fault coverage is not known.
+* Scan capture. Only modes func and shift are timed, and the project generates
+  no test patterns, so the fault coverage of the chains is not known.
 * Memory test, since the SRAMs' BIST inputs are tied off.
 * The connection of a chip grid to the TopMetal2 straps.
 * The LEF's pin shapes against the GDS, the SPEF files against the netlists
