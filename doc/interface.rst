@@ -20,7 +20,9 @@ stable from the moment valid rises until the transfer, and expects the same
 of the TDC lanes. Ready may rise or fall in any cycle.
 
 Budgets are the input and output delays in mode func at the slow corner. They
-count from the mean clock arrival at the port registers. Each input is driven
+count from the mean arrival of their clock over every register of the block,
+the slices' registers included (specification, section Clocks, Port
+reference). Each input is driven
 by ``sg13g2_buf_4`` and each output drives 20 fF.
 
 The host and shot interfaces change only at the clk_core edges that

@@ -4,7 +4,9 @@ Slice size
 The size of a slice is set by ``NUM_BINS``, the bins per pixel, which the
 specification allows from 5 to 8. The setting is the parameter's default in
 ``rtl/slice/edh_slice.sv``; the top never overrides it. The estimate for a slice
-is 23,000 cells, and the setting is the one whose synthesized count comes nearest.
+was first estimated at 23,000 cells, and the setting is the one whose synthesized
+count comes nearest. The planned size was later corrected to the synthesized one
+(10,400 cells for a slice, 12,300 for the top).
 
 Counts
 ------
@@ -16,27 +18,29 @@ tie cells are left out of the third column.
 ========= =============== ==================== =========== ============== ======
 NUM_BINS  standard cells  without buffers/ties  registers  cell area um2  SRAMs
 ========= =============== ==================== =========== ============== ======
-5         8,079           7,688                2,125       159,186        3
-6         8,764           8,328                2,230       170,304        3
-7         9,655           9,223                2,368       183,944        4
-8         10,389          9,710                2,475       195,553        4
+5         8,086           7,692                2,129       159,393        3
+6         8,796           8,357                2,234       170,958        3
+7         9,663           9,207                2,372       184,249        4
+8         10,408          9,711                2,479       195,954        4
 ========= =============== ==================== =========== ============== ======
 
 Each row comes from ``make synth SYNTH_DIR=build/slice/binsN
-SYNTH_PARAMETERS='NUM_BINS N'``, which sets the parameter for that run only;
-the default stands at 8. At 5 and 6 bins the pixel word fits in 96 bits, so the
+SYNTH_PARAMETERS='NUM_BINS N'``, which sets the parameter for that run only,
+and the row for 8 from the default synthesis of run ``release``. The rows were
+made on the RTL of that run's commit. At 5 and 6 bins the pixel word fits in 96 bits, so the
 fourth SRAM reads nothing and synthesis removes it.
 
 Setting
 -------
 
-No setting reaches the estimate. ``NUM_BINS = 8`` comes nearest, with 10,389
-cells, which is 45% of it, and it is the plan's own value. The slice is therefore
+No setting reaches the first estimate. ``NUM_BINS = 8`` comes nearest, with
+10,408 cells, which is 45% of it, and it is the plan's own value. The slice is therefore
 bounded by its four SRAMs rather than by its logic. On the plan's outline of
 1,360.32 x 910.98 um the cells (scan flops and repair buffers included,
 249,500 um2) took 42% of the slice's area less its SRAMs and halos, so the
-outline was set from this size instead: 1,254.72 x 835.38 um, where they take
-62% (run records ``slice_place_3`` and ``outline.rst``).
+outline was set from this size instead: a core of 1,254.72 x 835.38 um, where
+they take 62% (run records ``slice_place_3`` and ``outline.rst``), in a die of
+1,255.68 x 837.06 um (``slice_outline.rst``).
 
-The top synthesizes to 13,009 standard cells (209,218 um2, 2,385 registers)
-with the slices as black boxes, against the estimate of 22,000.
+The top synthesizes to 12,274 standard cells (199,467 um2, 2,263 registers) with the slices as black boxes
+(run ``release``), against the first estimate of 22,000.

@@ -8,7 +8,7 @@ counts, so they narrow onto the laser returns. Once a frame the block reports
 the two strongest returns of each pixel. It is built in IHP SG13G2 for
 125 MHz. The top level, ``edh_top``, contains four identical hardened
 partitions of ``edh_slice`` (``u_slice0`` to ``u_slice3``), 18 SRAM macros and
-about 114,000 placed cells.
+about 69,006 placed cells (run ``release``).
 
 Ports, word formats, configuration registers and the outcome of colliding
 requests are given in the interface document (Silchar-EDH interface).
@@ -29,15 +29,18 @@ Levels and units
    * - top
      - ``edh_top``
      - 1
-     - 22,000
+     - 12,300
      - 2 x ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
    * - slice
      - ``edh_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 23,000 each
+     - 10,400 each
      - 4 x ``RM_IHPSG13_2P_512x32_c2_bm_bist`` each
 
-The slice is instantiated four times with no parameter override. Its sizing
+The planned cell counts are the synthesized sizes, to which the first
+estimates of 23,000 a slice and 22,000 at the top were corrected (section
+Planned and measured size). The slice is instantiated four times with no
+parameter override. Its sizing
 parameter ``NUM_BINS`` (bins per pixel) defaults to 8 in the RTL. Values from
 5 to 8 are accepted, and the rules below hold for any of them.
 
@@ -537,15 +540,17 @@ the block's insertion delay, and 9,684 of the block's 11,485 clk_core
 registers lie in the slices. The top's own sign-off reads the slices as timing
 views, so its mean covers only the top's 1,801 registers, which the tree leaves
 later than those of the slices. Flat timing of the whole hierarchy is
-therefore the reference for port timing. On the release layout the flat mean
-of clk_core is 1.250 ns at the fast corner against 1.328 ns in the top's
-sign-off (3.105 ns against 3.295 ns at the slow corner), and the worst hold
-from ``ev_data`` into a lane head register is +0.0003 ns flat against
-+0.075 ns in the top's sign-off, in run ``release``. The means were read on a
-rebuild of its commit (run ``top_event_hold``). The top's layout flow repairs hold on
-``ev_valid`` and ``ev_data`` against the earlier reference, with an allowance
-for its own estimate of these long nets, and sign-off's constraints stay
-unchanged. Run ``top_event_hold`` gave +0.166 ns flat on those paths.
+therefore the reference for port timing. On the first signed-off layout
+(run ``baseline``, commit ``8f49160``) the flat mean of clk_core was 1.250 ns
+at the fast corner against 1.328 ns in the top's sign-off (3.105 ns against
+3.295 ns at the slow corner), and the worst hold from ``ev_data`` into a lane
+head register was +0.0003 ns flat against +0.075 ns in the top's sign-off
+(run ``top_event_hold``). The top's layout flow therefore repairs hold on
+``ev_valid``, ``ev_data`` and the top's own scan inputs against a reference
+0.24 ns earlier, which covers both that difference and its own estimate of
+these long nets, and sign-off's constraints stay unchanged. In run
+``release`` the flat hold from the event ports is +0.252 ns at the fast
+corner.
 
 Divider and gates
 -----------------
@@ -786,7 +791,7 @@ channel carries the event lanes and clk_core from the north pins to the
 spine. The south channel carries the host, phase, shot and test ports. The
 channels and the margins along the die edge are placement blockages.
 
-The spine is 406 um high. From west to east it holds the first
+The spine is 398.4 um high. From west to east it holds the first
 pass-through stage, result bank 0, the center, result bank 1 and the third
 pass-through stage. The center holds the lane inputs, crossbar, FIFOs,
 configuration, divider, sequencer, collector and second pass-through stage.
@@ -824,7 +829,9 @@ at the mouths of the north and south channels.
 Slice
 -----
 
-The slice is 1,254.72 x 835.38 um. Its four SRAMs form a pinwheel around a
+The slice is 1,255.68 x 837.06 um, and its core of 1,254.72 x 835.38 um
+lies 0.48 um inside the die's sides and 0.84 um inside its top and bottom, so
+that no rail, via stack or edge cell reaches past the slice's boundary. Its four SRAMs form a pinwheel around a
 central region of about 720 x 395 um. Two lie unturned along the spine edge
 and the far edge, and two are turned 90 degrees along the side edges, so all
 four pin edges face the center. The S2 registers line the SRAM pins, and S3
@@ -919,9 +926,11 @@ Utilization is standard-cell area over the core area less macro footprints,
 their halos, channels and margins, per level, at the start of placement. It
 starts at 62% at both levels.
 
-The plan estimated 23,000 cells for a slice and 22,000 for the top, about
-16 um2 each. Synthesis gives far less (the size record has the counts at every
-``NUM_BINS``), so the outline is set from the measured cell area instead.
+The plan first estimated 23,000 cells for a slice and 22,000 for the top,
+about 16 um2 each. Synthesis gives far less (the size record has the counts
+at every ``NUM_BINS``), so the planned size was corrected to the synthesized
+one (10,400 cells for a slice and 12,300 for the top) and the outline is set
+from the measured cell area. The figures below are from run ``release``.
 
 .. list-table::
    :header-rows: 1
@@ -931,31 +940,33 @@ The plan estimated 23,000 cells for a slice and 22,000 for the top, about
      - Slice
      - Top
    * - cells after synthesis (``NUM_BINS = 8``)
-     - 10,389, 0.196 mm2
-     - about 13,070, 0.21 mm2
+     - 10,408, 0.196 mm2
+     - 12,274, 0.199 mm2
    * - cell area at the start of placement, scan flops and repair buffers
        included
-     - 0.250 mm2
-     - 0.262 mm2
+     - 0.257 mm2
+     - 0.247 mm2
    * - placeable area needed at 62%
-     - 0.403 mm2
-     - 0.422 mm2
+     - 0.414 mm2
+     - 0.399 mm2
    * - placeable area of the outline
-     - 1,254.72 x 835.38 um less the SRAMs, their halos and channels
-       = 0.402 mm2
-     - spine 2,549 x 406 um less the banks, their halos and the free strips
-       = 0.418 mm2
+     - core 1,254.72 x 835.38 um less the SRAMs, their halos and channels
+       = 0.402 mm2 (63.8%)
+     - spine 2,551 x 398.4 um less the banks, their halos and the free strips
+       = 0.400 mm2 (61.8%)
 
-Two conditions fix the slice's outline. Its area less the SRAMs must hold the
-cells at 62%, and the die, two slices and the 40 um channel wide and two slices
-and the spine high, must come near 1.2:1. The slice's area is then about
-1.05 mm2, and the aspect condition gives a width of 1.2 times its height plus
-246 um, so the slice is 1,254.72 x 835.38 um (the widths are whole sites and
-the heights whole rows). The spine is set by the banks (336.46 um), the 20 um
-strip above them and the rows of bank logic below, and its height of 406 um
-puts the top's cells at 62.6%. The die is 2,569.44 x 2,096.76 um with 10 um
-edge margins, an aspect of 1.23:1 and 5.39 mm2, within the chip's 7 mm2
-allocation.
+Two conditions fix the slice's outline. Its core less the SRAMs must hold the
+cells near 62%, and the die, two slices and the 40 um channel wide and two
+slices and the spine high, must come near 1.2:1. The slice's area is then
+about 1.05 mm2, and the aspect condition gives a width of 1.2 times its
+height plus 246 um, so the core is 1,254.72 x 835.38 um (the widths are whole
+sites and the heights whole rows). The die adds 0.48 um on each side and
+0.84 um at top and bottom, so that every shape stays inside the slice's
+boundary, and is 1,255.68 x 837.06 um (1,051,080 um2). The spine is set by
+the banks (336.46 um), the 20 um strip above them and the rows of bank logic
+below, and its height of 398.4 um puts the top's cells at 61.8%. The die is
+2,571.36 x 2,092.56 um with 10 um edge margins, an aspect of 1.229:1 and
+5,380,725 um2 (5.38 mm2), within the chip's 7 mm2 allocation.
 
 SRAM read path
 --------------
@@ -1045,9 +1056,14 @@ inside the slice. The insertion delay is estimated near 3 ns.
 Planned and measured size
 =========================
 
-The plan's cell estimates (23,000 for a slice, 22,000 for the top, about
-114,000 placed) are more than twice what synthesis gives at the largest
+The plan's first cell estimates (23,000 for a slice, 22,000 for the top,
+about 114,000 placed) are more than twice what synthesis gives at the largest
 allowed ``NUM_BINS``. Nothing is added to reach them and no function is cut.
-The slice is therefore bounded by its four SRAMs rather than by its logic, and
-the outline above is derived from the measured cell area. The size record
-gives the count at each ``NUM_BINS`` with the run that made it.
+The planned size was therefore corrected to the synthesized one, 10,400 cells
+for a slice and 12,300 for the top, and the sign-off limits set twice these
+counts (21,000 and 25,000 cells). The slice is bounded by its four SRAMs rather than by its logic,
+and the outline above is derived from the measured cell area. In run
+``release`` synthesis gives 10,408 cells for a slice and 12,274 for
+the top, and the layouts place 13,402 cells in each slice and
+15,398 at the top, 69,006 in all. The size record gives the count at
+each ``NUM_BINS`` with the run that made it.
