@@ -12,7 +12,10 @@ east edge, both at the spine. Supplies are TopMetal2 straps over the whole
 block.
 
 Every figure in this document is from run ``release``, the ``make signoff``
-of commit ``8efa869`` with its hand-off views, unless another run is named.
+of commit ``55fe01d`` (release 1.0) with its hand-off views, unless another
+run is named. The figures were read on run ``record`` of commit ``8efa869``,
+whose design files are the same, and the release run reproduced every
+sign-off figure, the flat timing and the deliverable table exactly.
 Positions are in um from the block's origin, its lower left corner. Times are
 in ns.
 

@@ -24,12 +24,21 @@ slice_route_2       GDS            0.202        0.000     0.061     -          0
 top_route_1         GDS            1.884        0.000     -0.816    -          0     269,990   ``clock_tree_routing.rst``
 top_route_2         GDS            1.350        0.000     0.086     -          0     -         ``clock_tree_routing.rst``
 top_route_3         GDS            1.230        0.000     0.077     -          0     -         ``clock_tree_routing.rst``
-release_slice       GDS, sign-off  0.202        0.000     0.061     -          0     259,775   ``release.rst``
-release_top         GDS, sign-off  1.320        0.000     0.075     -          0     260,737   ``release.rst``
+first_slice         GDS, sign-off  0.202        0.000     0.061     -          0     259,775   git ``8f49160``
+first_top           GDS, sign-off  1.320        0.000     0.075     -          0     260,737   git ``8f49160``
 top_event_hold      GDS, timing    1.333        0.000     0.094     -          0     262,453   ``top_event_hold.rst``
+baseline            GDS, sign-off  1.320        0.000     0.075     -          0     260,737   ``slice_outline.rst``
+closure_trial       GDS, checks    1.061        0.000     0.090     -          0     -         ``slice_outline.rst``
+record_slice        GDS, sign-off  0.295        0.000     0.072     -          0     258,316   ``release.rst``
+record_top          GDS, sign-off  1.061        0.000     0.090     -          0     259,593   ``release.rst``
+release_slice       GDS, sign-off  0.295        0.000     0.072     -          0     258,316   ``release.rst``
+release_top         GDS, sign-off  1.061        0.000     0.090     -          0     259,593   ``release.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
 trial is the global router's. From ``slice_route_1`` on, slack is sign-off's on
 its own extraction, worst over modes and corners (setup at slow, hold at fast),
-and DRC is the router's checker as sign-off runs it.
+and DRC is the router's checker as sign-off runs it. ``first_slice`` and
+``first_top`` are the first signed-off layouts, whose record is
+``runs/release.rst`` of commit ``8f49160``; ``baseline`` rebuilt that commit
+and gave the same figures.

@@ -94,3 +94,36 @@ The LEF's pin shapes are not compared with the GDS, and the SPEF files are not
 read against the netlists. The models are not compared with flat timing. The
 whole of ``make signoff`` was not run with the new step at its end, only the
 three targets on the finished build.
+
+Release run
+-----------
+
+In run ``release`` (``make signoff`` of commit ``55fe01d``) ``make handoff``
+ran at the end of the whole sign-off, and the views check passed::
+
+  pins: edh_top.lef has 379 signal pins and supplies VDD VSS
+  layout: edh_top holds 55 of the netlist's 55 masters
+  outline: edh_top 0.000 0.000 2571.360 2092.560 um, 40 layers, 0 reach past it
+  sdc: 2 files, 3 corners, 2 readers
+  views: PASS
+
+========================= =========== ========================================
+file                      bytes       note
+========================= =========== ========================================
+``edh_top.gds``           39,092,628  the top's final GDS, unchanged
+``edh_top.lef``           275,543     379 signal pins, ``VDD`` and ``VSS``
+``edh_top_slow.lib``      1,208,513
+``edh_top_typ.lib``       1,219,171
+``edh_top_fast.lib``      1,235,280
+``edh_top_func.sdc``      165,650
+``edh_top_shift.sdc``     166,265
+``edh_top.v``             1,966,276
+``edh_slice.v``           1,848,908
+``edh_top_*.spef``        18,495,232  typical 18,495,229
+``edh_slice_*.spef``      14,109,516  typical 14,109,513
+``manifest.txt``          3,177
+========================= =========== ========================================
+
+The manifest marks the tree as modified, because the run itself rewrites
+``runs/deliverables.rst``. The slice's own GDS now passes
+``tests/check_outline.py`` as well (``slice_outline.rst``).

@@ -1,7 +1,7 @@
 Event port hold at the top
 ==========================
 
-Flat timing of the release layout gave +0.0003 ns of hold at the fast corner
+Flat timing of the first signed-off layout (commit ``8f49160``) gave +0.0003 ns of hold at the fast corner
 from ``ev_data`` into a lane head register, where the top's sign-off gave
 +0.075 ns on the same path. Both sessions read the same netlist, parasitics and
 constraints. The difference lies in the port reference. The minimum input
@@ -10,7 +10,7 @@ the flat session takes that mean over all 11,485 registers, the slices' 9,684
 among them, while the top's sign-off sees the slices as timing views and takes
 it over the top's 1,801 registers. The tree leaves the top's registers later
 than those of the slices. The measurements were taken on a rebuild of the
-release commit, whose slack figures equal the release run's.
+commit ``8f49160``, whose slack figures equal those of its sign-off.
 
 ======================================= ================== =================
 fast corner, mode func                  top's sign-off     flat
@@ -41,14 +41,14 @@ sign-off's extraction over the 116 event endpoints, so repair saw these paths
 as met. The margin is now 0.24 ns, the reference difference and the largest
 estimate gap together.
 
-The top was rebuilt from synthesis on the slice of the release commit (its
+The top was rebuilt from synthesis on the slice of commit ``8f49160`` (its
 views and final layout copied from the rebuild), its sign-off timing run with
 ``--only parasitics,slack`` and then also placement, routing, antenna,
 electrical and clocks, and flat timing run on that sign-off folder with the
 slice's own sign-off folder.
 
 =============================================== ========= ========== ==========
-figure                                          release   margin     margin
+figure                                          8f49160   margin     margin
                                                           0.075 ns   0.24 ns
 =============================================== ========= ========== ==========
 flat hold, event ports, fast (ns)               +0.0003   +0.0215    +0.1656
@@ -78,3 +78,8 @@ bench and the record check are open. The wire length fell by 2.4%, more than
 the record check allows, so ``runs/signoff.csv`` needs a new record at the next
 release run. The slice was not rebuilt. The shift mode of flat timing reports
 skew only.
+
+Run ``release`` (commit ``55fe01d``) applies the same allowance to the top's
+own scan inputs as well, and its whole sign-off passed at both levels with a
+renewed record. There the flat hold from the event ports is +0.252 ns at the
+fast corner, and the least port hold is +0.090 ns on ``pt_in``.
