@@ -493,6 +493,34 @@ the specification (Frame sequence and throughput, Frame start).
      - ``initial_step``
      - 256
      - Step of the frame, carried in the frame-start marker.
+   * - 8 to 11
+     - ``mask0`` to ``mask3``
+     - 0
+     - Hot-pixel mask entries (release 1.1). Bit 11 enables the entry, and
+       bits 10:0 hold a global pixel.
+
+Release 1.0 has no mask registers and ignores writes to addresses 8 to 11.
+
+Hot-pixel mask
+--------------
+
+The mask entries join the working copy, so an entry written at or before the
+edge at which the sequencer starts a frame applies to that frame, and one
+written later applies to the next frame, exactly as for the other registers.
+A photon word, on any lane, whose pixel equals the pixel of an enabled entry
+of the working copy is taken like any other photon and dropped at its lane's
+head register. It takes no FIFO entry and no slice cycle, and it counts as a
+taken word for the quiet count. End-of-gate, CONFIG and reserved words are
+never masked. An entry whose bit 11 is clear masks nothing, whatever its
+pixel. Two enabled entries with one pixel mask that pixel once, as one entry
+would. Within one frame a masked pixel therefore never reaches its slice,
+and it still gets its result word, with ``active`` clear, as for a pixel that
+received no photon in the frame. Ports and handshakes are those of release
+1.0.
+
+Reset of the core domains (``rst_n``) clears the mask registers and their
+working copy, so no pixel is masked until a write has been loaded by a frame
+start. ``rst_pt_n`` does not touch them.
 
 
 Shot timing
@@ -682,6 +710,14 @@ Where requests meet
        taken after that edge to the next frame, for every register alike
        (specification, Frame start). Of two writes to one register before a
        start, the later counts.
+   * - Mask write against photons of the masked pixel
+     - A photon taken while the frame is open is judged against the working
+       copy of that frame. A mask write during a frame changes nothing until
+       the next frame start, so photons of the pixel still reach the slice
+       until then.
+   * - Two mask entries against one photon
+     - The photon is dropped if any enabled entry holds its pixel. Equal
+       entries, and disabled entries with the same pixel, change nothing.
    * - Words of an old gate against a frame start
      - Photons and end-of-gate words taken while the frame is closed are
        dropped, and a frame starts only after the lanes have been quiet for

@@ -56,12 +56,13 @@ parameter ``NUM_BINS`` (bins per pixel) defaults to 8 in the RTL. Values from
      - top
      - clk_core
      - Head register per lane. Decodes the 3-bit type and drops the words
-       that the frame window or the type excludes.
+       that the frame window, the type or the hot-pixel mask excludes.
    * - configuration
      - top
      - clk_core
-     - Registers written by configuration words on lane 0. The working copy
-       loads when the sequencer starts a frame.
+     - Registers written by configuration words on lane 0, with the four
+       hot-pixel mask entries from release 1.1. The working copy loads when
+       the sequencer starts a frame.
    * - event crossbar
      - top
      - clk_core
@@ -175,6 +176,27 @@ the 64 clk_core edges before it. After a reset of the block alone, the words
 that the TDCs still deliver for a gate opened before the reset are therefore
 dropped before the first frame opens, and no lane can carry an end-of-gate
 word of an old gate into a new frame.
+
+Hot-pixel mask
+--------------
+
+A few SPAD pixels count dark events far above the rest, which fills their
+histograms with noise and takes slice cycles from the other pixels. Release
+1.1 lets the host mask up to four pixels through the configuration registers
+``mask0`` to ``mask3`` (interface, Configuration registers). A photon word
+whose pixel equals an enabled entry of the frame's working copy is taken and
+dropped at the lane head, like a word taken while the frame is closed, so it
+takes no FIFO entry and no slice cycle. It still counts as a taken word for
+``QUIET_CYCLES``, so a masked pixel's photons delay a frame start as before.
+Only photons are compared. A masked pixel is extracted every frame like the
+others, and its result shows ``active`` clear, as for a pixel that received no
+photon in the frame.
+
+The mask is a functional ECO on the signed-off layout of release 1.0. The
+entries and their working copy add registers to the configuration unit, and
+each lane compares the pixel of each photon that it takes with the four
+entries. The slices, ports, pins, outline and supplies are
+those of release 1.0.
 
 Lane ready rule
 ---------------
@@ -458,6 +480,9 @@ which the sequencer starts the frame, the start runs as follows.
    * - Q+4
      - The next clk_qtr edge. ``shot_fire`` and ``shot_frame`` rise, and the
        sequencer counts the first shot with the new working copy.
+
+The mask entries of release 1.1 load into the working copy at the same
+edge Q+2, before the first photon of the frame can be taken.
 
 The sequencer reads the working copy over the synchronous clk_core to clk_qtr
 crossing. The copy settles at Q+2, two clk_core periods before the first edge
