@@ -81,7 +81,7 @@ HANDOFF_LIBRARIES = $(foreach corner,$(HANDOFF_CORNERS),\
 HANDOFF_CHECK = $(PIN_CPUS) python3 -B tests/check_views.py --top edh_top \
   $(addprefix --corner ,$(HANDOFF_CORNERS)) $(foreach mode,$(HANDOFF_MODES),--sdc edh_top_$(mode).sdc) \
   --netlist edh_top.v --netlist edh_slice.v $(HANDOFF_LIBRARIES) $(addprefix --reader ,$(HANDOFF_READERS)) \
-  --supply VDD:TopMetal2 --supply VSS:TopMetal2
+  --supply VDD:TopMetal2 --supply VSS:TopMetal2 --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 handoff_check:
 	$(HANDOFF_CHECK) --dir $(HANDOFF) --work $(HANDOFF_WORK)/check
@@ -91,13 +91,14 @@ HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 handoff_check_bad:
 	rm -rf $(HANDOFF_BAD)
-	for fault in pin outline sdc; do \
+	for fault in pin move outline sdc; do \
 	  mkdir -p $(HANDOFF_BAD)/$$fault && ln -s $(abspath $(HANDOFF))/* $(HANDOFF_BAD)/$$fault/ || exit 1; \
 	done
 	python3 tests/break_views.py $(HANDOFF)/edh_top.lef --lef-pin host_valid --out $(HANDOFF_BAD)/pin/edh_top.lef
+	python3 tests/break_views.py $(HANDOFF)/edh_top.lef --lef-move host_valid --out $(HANDOFF_BAD)/move/edh_top.lef
 	$(PIN_CPUS) python3 tests/break_views.py $(HANDOFF)/edh_top.gds --gds-shape --out $(HANDOFF_BAD)/outline/edh_top.gds
 	python3 tests/break_views.py $(HANDOFF)/edh_top_func.sdc --sdc-port host_valid --out $(HANDOFF_BAD)/sdc/edh_top_func.sdc
-	for case in pin:pins outline:outline sdc:sdc; do \
+	for case in pin:pins move:pins outline:outline sdc:sdc; do \
 	  fault=$${case%%:*}; status=0; \
 	  $(HANDOFF_CHECK) --dir $(HANDOFF_BAD)/$$fault --work $(HANDOFF_BAD)/$$fault.check \
 	    > $(HANDOFF_BAD)/$$fault.log 2>&1 || status=$$?; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Broken copies of hand-off views: a LEF pin renamed, a GDS shape moved past the outline, an SDC port renamed."""
+"""Broken copies of hand-off views: a LEF pin renamed or moved, a GDS shape moved past the outline, an SDC port renamed."""
 import argparse
 import re
 import sys
@@ -13,6 +13,23 @@ def rename_lef_pin(text, pin):
     if count != 2:
         raise SystemExit(f"break_views: pin {pin} found {count} times, 2 expected")
     return renamed
+
+
+def move_lef_pin(text, pin, distance=1.0):
+    """Shift every rectangle of one pin by a distance in x."""
+    start = re.search(rf"^\s*PIN {re.escape(pin)}$", text, flags=re.M)
+    end = re.search(rf"^\s*END {re.escape(pin)}$", text, flags=re.M)
+    if not start or not end:
+        raise SystemExit(f"break_views: pin {pin} not found")
+
+    def shift(match):
+        x1, y1, x2, y2 = (float(value) for value in match.group(2).split())
+        return f"{match.group(1)}RECT {x1 + distance:.3f} {y1:.3f} {x2 + distance:.3f} {y2:.3f} ;"
+
+    body, count = re.subn(r"^(\s*)RECT\s+([-0-9.\s]+?)\s*;", shift, text[start.end():end.start()], flags=re.M)
+    if count == 0:
+        raise SystemExit(f"break_views: pin {pin} has no RECT")
+    return text[:start.end()] + body + text[end.start():]
 
 
 def rename_sdc_port(text, port):
@@ -43,6 +60,7 @@ def main():
     parser.add_argument("view")
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--lef-pin", help="pin to rename in a LEF")
+    fault.add_argument("--lef-move", help="pin whose LEF rectangles move 1 um to the right")
     fault.add_argument("--sdc-port", help="port to rename at its first use in an SDC")
     fault.add_argument("--gds-shape", action="store_true", help="move a Metal5 shape past the bottom edge")
     parser.add_argument("--out", required=True, type=Path)
@@ -54,7 +72,13 @@ def main():
         move_shape_out(args.view, str(args.out))
     else:
         text = Path(args.view).read_text()
-        args.out.write_text(rename_lef_pin(text, args.lef_pin) if args.lef_pin else rename_sdc_port(text, args.sdc_port))
+        if args.lef_pin:
+            text = rename_lef_pin(text, args.lef_pin)
+        elif args.lef_move:
+            text = move_lef_pin(text, args.lef_move)
+        else:
+            text = rename_sdc_port(text, args.sdc_port)
+        args.out.write_text(text)
     print(f"break_views: {args.out}")
     return 0
 

@@ -37,6 +37,7 @@ def lef_macro(path, name):
         raise CheckError(f"{path}: no MACRO {name}")
     macro = {"size": None, "origin": (0.0, 0.0), "pins": {}}
     pin = None
+    layer = None
     blocks = []
     for words in lines[start + 1:]:
         key = words[0]
@@ -51,7 +52,8 @@ def lef_macro(path, name):
         elif key in ("PIN", "PORT", "OBS"):
             blocks.append(key)
             if key == "PIN":
-                pin = macro["pins"].setdefault(words[1], {"direction": None, "use": "SIGNAL", "layers": set()})
+                pin = macro["pins"].setdefault(words[1], {"direction": None, "use": "SIGNAL", "layers": set(),
+                                                          "rects": []})
         elif key == "SIZE":
             macro["size"] = (float(words[1]), float(words[3]))
         elif key == "ORIGIN":
@@ -61,7 +63,13 @@ def lef_macro(path, name):
         elif pin is not None and key == "USE":
             pin["use"] = words[1].rstrip(";")
         elif pin is not None and key == "LAYER" and blocks[-1] == "PORT":
-            pin["layers"].add(words[1])
+            layer = words[1]
+            pin["layers"].add(layer)
+        elif pin is not None and key == "RECT" and blocks[-1] == "PORT":
+            corners = [float(word) for word in words[1:5]]
+            pin["rects"].append((layer, db.DBox(*corners)))
+        elif pin is not None and key in ("POLYGON", "VIA") and blocks[-1] == "PORT":
+            raise CheckError(f"{path}: pin {words} shapes other than RECT are not read")
     else:
         raise CheckError(f"{path}: MACRO {name} has no END")
     if macro["size"] is None:
@@ -192,6 +200,71 @@ def check_gds(path, macro, name, masters):
     return faults
 
 
+def read_layer_map(path):
+    """GDS layer and datatype of each routing layer's pin shapes and pin labels, from the flow's layer map."""
+    shapes, labels = {}, {}
+    for line in read_text(path).splitlines():
+        words = line.split("#", 1)[0].split()
+        if len(words) != 4:
+            continue
+        name, purposes, number, datatype = words
+        if name == "NAME" and purposes.endswith("/PIN"):
+            labels[purposes[:-4]] = (int(number), int(datatype))
+        elif purposes == "PIN,LEFPIN":
+            shapes[name] = (int(number), int(datatype))
+    if not shapes or not labels:
+        raise CheckError(f"{path}: no pin layers found")
+    return shapes, labels
+
+
+def check_pin_shapes(path, macro, layer_map):
+    """Each LEF pin rectangle has a GDS pin shape of the same box on its layer, and each pin a label inside one."""
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise CheckError(f"{path}: {error}")
+    top = layout.top_cells()[0]
+    shapes_of, labels_of = layer_map
+    boxes, texts = {}, {}
+    for layer in {layer for pin in macro["pins"].values() for layer, _ in pin["rects"]}:
+        if layer not in shapes_of or layer not in labels_of:
+            raise CheckError(f"no pin shape or label layer for {layer} in the layer map")
+        index = layout.find_layer(*shapes_of[layer])
+        boxes[layer] = set()
+        if index is not None:
+            for shape in top.shapes(index).each():
+                if not shape.is_text():
+                    box = shape.dbbox()
+                    boxes[layer].add((round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3)))
+        index = layout.find_layer(*labels_of[layer])
+        texts[layer] = []
+        if index is not None:
+            for shape in top.shapes(index).each():
+                if shape.is_text():
+                    texts[layer].append((shape.text_string, shape.text_dpos))
+
+    faults = []
+    missing, unlabelled, rects = [], [], 0
+    for name, pin in sorted(macro["pins"].items()):
+        for layer, rect in pin["rects"]:
+            rects += 1
+            key = (round(rect.left, 3), round(rect.bottom, 3), round(rect.right, 3), round(rect.top, 3))
+            if key not in boxes[layer]:
+                missing.append(f"{name} {layer} {key[0]:.3f} {key[1]:.3f} {key[2]:.3f} {key[3]:.3f}")
+        if not any(text == name and rect.contains(position)
+                   for layer, rect in pin["rects"] for text, position in texts[layer]):
+            unlabelled.append(name)
+    if missing:
+        faults.append(f"pins: FAIL {len(missing)} LEF pin rectangles have no GDS pin shape of the same box: "
+                      f"{'; '.join(missing[:4])}")
+    if unlabelled:
+        faults.append(f"pins: FAIL {len(unlabelled)} LEF pins have no GDS label inside their shapes: "
+                      f"{' '.join(unlabelled[:8])}")
+    print(f"pins: {rects} LEF pin rectangles of {len(macro['pins'])} pins compared with the GDS pin shapes and labels")
+    return faults
+
+
 def check_sdc_text(path, derate):
     faults = []
     text = read_text(path)
@@ -241,6 +314,8 @@ def main():
     parser.add_argument("--supply", action="append", default=[], metavar="PIN:LAYER",
                         help="a supply pin that the LEF must have on this layer")
     parser.add_argument("--derate", type=float, default=0.05, help="OCV derate that each SDC must carry")
+    parser.add_argument("--layer-map", required=True, type=Path,
+                        help="the flow's GDS layer map, for the layers of pin shapes and labels")
     parser.add_argument("--work", type=Path, help="folder for the session logs (default: a temporary one)")
     args = parser.parse_args()
 
@@ -272,6 +347,7 @@ def main():
         faults += compare_pins(f"module {args.top} of {args.netlist[0]}", ports, lef_pins)
 
         faults += check_gds(views / f"{args.top}.gds", macro, args.top, masters)
+        faults += check_pin_shapes(views / f"{args.top}.gds", macro, read_layer_map(args.layer_map))
 
         libraries = {}
         for entry in args.library:
