@@ -68,8 +68,11 @@ checks by their make targets.
      - high
      - Banks at the spine's west and east ends, clear of the port pockets,
        with a 20 um strip free above them.
-     - Global routing of the top with no overflow at the slices' ports. This
-       run belongs to the routing stage and is not yet made.
+     - Top routing of run ``release``. Global routing ends with 2,692
+       tracks over capacity on 0.2% of the die, the tightest spot at
+       (2,477, 821) um beside the south-east slice's port edge, so the
+       overflow at the ports is not zero. The router clears it with no
+       violation, and sign-off's routing check passes.
    * - 6
      - One sequential divider needs 16 or more cycles per pixel for two
        quotients against a budget of 4, so extraction takes 8,192 cycles or
@@ -104,9 +107,12 @@ checks by their make targets.
      - Each SRAM clock pin arrives no later than its S2 registers, 0 to
        0.2 ns early, within the slice's skew limit.
      - ``make place timing LEVEL=slice`` reports the SRAM read path with
-       ideal clocks (+0.51 ns in run slice_place_3). The slice's timing after the clock tree, with the SRAM-to-S2
-       paths reported, and the skew script cover the clock arrival. That run
-       belongs to the clock tree stage and is not yet made.
+       ideal clocks (+0.51 ns in run slice_place_3). Slice sign-off of run
+       ``release`` has SRAM ``A_DOUT`` into ``s2_word`` as the worst setup
+       path, +0.295 ns at the slow corner. On that path the SRAM clock pin
+       arrives at 1.280 ns (late derate) and the S2 register's at 1.023 ns
+       (early derate), so the SRAM is clocked after its registers, not
+       before as the fix intended, and the path still meets timing.
    * - 10
      - The same-pixel loop is about 21 cell levels, about 7.4 ns of the
        7.76 ns available at the slow corner, with almost no margin.
