@@ -188,3 +188,63 @@ buffer's write rate, the drain with a two-entry buffer, the divider's
 generated-clock edges, the SRAM pulse widths, the insertion delay estimate,
 the IR-drop split, the 1024x64 read at 16 ns or the channel track counts for
 the north and south pins.
+
+
+Release 1.1 hot-pixel mask
+==========================
+
+The hot-pixel mask of release 1.1 (specification, Event path) changes the
+architecture, so its description was reviewed in the same way before the RTL
+patch was written, by a reviewer who had the requirements, the specification,
+the interface description and the change. No case gave wrong results or a
+hang. The faults below are fixed in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 15
+     - The 96 new registers are left off scan if the ECO adds plain
+       flip-flops, and the published chain lengths are wrong if it stitches
+       them. The scan shift script traces chains and passes either way.
+     - medium
+     - The new registers are scan flip-flops stitched into a top chain, and
+       the chain lengths are given for release 1.1. The scan shift script
+       fails on any flip-flop of a level that is not a scan flip-flop.
+     - ``make scan_shift`` on the ECO netlist, and ``make scan_shift_bad``
+       with a plain flip-flop added, which must fail.
+   * - 16
+     - "An entry written at or before the edge at which the sequencer starts
+       a frame" reads as the register's write edge. A word taken at Q is
+       written at Q+1 and applies, so the sentence puts it in the next frame.
+     - low
+     - The mask section counts from the edge at which lane 0 takes the CONFIG
+       word, as the row on configuration writes against a frame start does.
+     - ``test=mask``, mask writes before a frame and during one.
+   * - 17
+     - The specification did not name the working copy as what a photon is
+       compared with. A compare with the registers drops photons two edges
+       after a write in mid-frame.
+     - low
+     - The lanes compare with the four entries of the frame's working copy.
+     - ``test=mask``, a write during a frame that must not apply until the
+       next frame start.
+   * - 18
+     - Three release 1.0 sentences (Event path, Lane ready rule, and the
+       lane word section of the interface) say that every photon taken in an
+       open frame is written into its FIFO. A checker built from them flags a
+       masked photon as lost.
+     - low
+     - Each sentence names the masked photons as an exception.
+     - ``test=mask`` against the reference model, which drops them.
+
+The review found no fault in the load edges Q to Q+2, the frame end, the
+quiet count (masked photons still restart it), the end-of-gate barrier, the
+lane ready rule and throughput, the result of a masked pixel, equal and
+disabled entries, pixels 0 and 2047, the address decode, either reset alone,
+scan and test mode, or the requirements' register set.

@@ -375,7 +375,8 @@ that has taken an end-of-gate word while the frame is open takes no further
 word until the gate completes: its ``ev_ready`` is low from the edge that took
 the word until the edge after the gate completes. Photons and end-of-gate
 words taken while the frame is closed are dropped, and the lanes stay ready
-for them. The frame window, the exact ``ev_ready`` rule and the longest gap
+for them. From release 1.1 a photon of a masked pixel is dropped too (section
+Hot-pixel mask). The frame window, the exact ``ev_ready`` rule and the longest gap
 that a TDC lane may leave within a gate are given in the specification (Event
 path).
 
@@ -504,9 +505,10 @@ Release 1.0 has no mask registers and ignores writes to addresses 8 to 11.
 Hot-pixel mask
 --------------
 
-The mask entries join the working copy, so an entry written at or before the
-edge at which the sequencer starts a frame applies to that frame, and one
-written later applies to the next frame, exactly as for the other registers.
+The mask entries join the working copy, so an entry whose CONFIG word lane 0
+takes at or before the clk_qtr edge at which the sequencer starts a frame
+(edge Q) applies to that frame, and one taken after Q applies to the next
+frame, exactly as for the other registers.
 A photon word, on any lane, whose pixel equals the pixel of an enabled entry
 of the working copy is taken like any other photon and dropped at its lane's
 head register. It takes no FIFO entry and no slice cycle, and it counts as a

@@ -127,7 +127,8 @@ Four TDC lanes deliver 26-bit words with a pixel index, a 12-bit timestamp
 local index ``p[10:2]``, so the neighbouring pixels of a bright spot spread
 their load over all four slices. Each lane input holds a word that its port
 has taken in a head register, and the crossbar writes the photons of all four
-heads into the slice FIFOs in the cycle after they were taken. Each FIFO
+heads into the slice FIFOs in the cycle after they were taken, except the
+photons of masked pixels (Hot-pixel mask), which are dropped. Each FIFO
 presents one word per cycle to its slice. Configuration words arrive in band
 on lane 0.
 
@@ -193,9 +194,12 @@ others, and its result shows ``active`` clear, as for a pixel that received no
 photon in the frame.
 
 The mask is a functional ECO on the signed-off layout of release 1.0. The
-entries and their working copy add registers to the configuration unit, and
-each lane compares the pixel of each photon that it takes with the four
-entries. The slices, ports, pins, outline and supplies are
+entries (48 flip-flops) and their working copy (4 enables and 44 pixel bits)
+are added to the configuration unit. Each lane compares the pixel of the word
+at its port with the four entries of the frame's working copy, and a matching
+photon enters the head register with no route, so it leaves at the next edge
+without a FIFO write. The new flip-flops are scan flip-flops on the top's own
+chains, like every other register of the top. The slices, ports, pins, outline and supplies are
 those of release 1.0.
 
 Lane ready rule
@@ -203,7 +207,9 @@ Lane ready rule
 
 A lane is ready only while every slice FIFO has room for every word that can
 be in flight towards it, so a photon never waits in a lane for FIFO room and
-is written into its FIFO one clk_core edge after its port took it.
+is written into its FIFO one clk_core edge after its port took it, unless its
+pixel is masked. Masked photons still count as words in flight, so the mask
+does not raise the lane rate.
 ``ev_ready`` is a register. Its value for cycle n+1 is decided in cycle n from
 the FIFO levels of cycle n, which count every write up to the edge that starts
 cycle n. No read is credited, because a slice may hold its ``ev_ready`` low
