@@ -159,7 +159,7 @@ scan_shift:
 
 # each broken copy must fail the check itself (exit 1), not merely fail to run
 scan_shift_bad:
-	for fault in cut swap enable; do \
+	for fault in cut swap enable plain; do \
 	  $(GATE_CHECK) tests/break_chain.py --level $(LEVEL) --fault $$fault \
 	    --out $(GATES)/scan_shift_$$fault/netlist.v $(GATE_NETLISTS) || exit 1; \
 	  status=0; $(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) --out $(GATES)/scan_shift_$$fault \

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Write a copy of a netlist with one scan chain broken at its middle flop.
 
-usage: break_chain.py --level slice|top --fault cut|swap|enable --out BROKEN NETLIST [NETLIST ...]
+usage: break_chain.py --level slice|top --fault cut|swap|enable|plain --out BROKEN NETLIST [NETLIST ...]
 
 The first netlist is the one copied, the others are read as scan_shift.py reads them.
   cut     the middle flop's scan data pin is tied low, so the chain stops in front of it
   swap    the middle flops of two neighbouring chains exchange their scan data nets
   enable  the middle flop's scan enable is tied low, so it captures its functional input
-          while the others shift; only the simulation can see this one"""
+          while the others shift; only the simulation can see this one
+  plain   a flip-flop without scan is added beside the middle flop, on its clock, off every chain"""
 
 import argparse
 import sys
@@ -23,7 +24,7 @@ DEFAULT_CHAIN = {"slice": 3, "top": 18}
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", choices=sorted(DEFAULT_CHAIN), required=True)
-    parser.add_argument("--fault", choices=("cut", "swap", "enable"), required=True)
+    parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain"), required=True)
     parser.add_argument("--chain", type=int, help="chain to break (3 at the slice, 18 at the top if not given)")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("netlists", nargs="+", type=Path)
@@ -53,6 +54,16 @@ def main():
         text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
         text = netlist.connect(text, target, "SCE", "broken_chain_low")
         change = f"{target}: SCE tied low"
+    elif arguments.fault == "plain":
+        start, end = netlist.pin_text(text, target, "CLK")
+        clock = text[start:end]
+        text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
+        header = text.index("broken_chain_low_cell")
+        line_end = text.index(";", header) + 1
+        flop = (f"\n sg13g2_dfrbpq_1 broken_chain_plain (.CLK({clock}), .D(broken_chain_low), "
+                f".RESET_B(broken_chain_low), .Q());")
+        text = text[:line_end] + flop + text[line_end:]
+        change = f"a plain flip-flop on the clock of {target}"
     else:
         other = middle(chains[index - 1])
         start, end = netlist.pin_text(text, target, "SCD")

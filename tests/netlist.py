@@ -296,6 +296,11 @@ def is_scan_flop(instance, library):
     return "SCD" in pins and "SCE" in pins
 
 
+def plain_flops(module):
+    """Flip-flops of the kit that have no scan input, which no chain can reach."""
+    return [instance.name for instance in module.instances if re.match(r"sg13g2_df", instance.cell)]
+
+
 class Chain:
     def __init__(self, index):
         self.index = index
@@ -430,10 +435,16 @@ def check_chains(level, netlists, library):
         slice_chains, stray = trace_chains(slice_module, library)
         if stray:
             problems.append(f"edh_slice: {len(stray)} scan flops on no chain, first {stray[0]}")
+        plain = plain_flops(slice_module)
+        if plain:
+            problems.append(f"edh_slice: {len(plain)} flip-flops without scan, first {plain[0]}")
         blocks["edh_slice"] = {chain.index: chain for chain in slice_chains}
     chains, stray = trace_chains(modules[top_name], library, blocks=blocks)
     if stray:
         problems.append(f"{top_name}: {len(stray)} scan flops on no chain, first {stray[0]}")
+    plain = plain_flops(modules[top_name])
+    if plain:
+        problems.append(f"{top_name}: {len(plain)} flip-flops without scan, first {plain[0]}")
     expected = {"slice": 4, "top": 20}[level]
     if len(chains) != expected:
         problems.append(f"{len(chains)} chains, {expected} expected")
