@@ -216,6 +216,32 @@ clock_report_bad:
 deliverable_table:
 	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES)
 
+# antenna ratios of nets that cross a hardened block's edge, by a stricter
+# form of the kit's antenna deck that the script makes at run time
+ANTENNA_GDS ?= $(RESULTS)/6_final.gds
+ANTENNA_OUT ?= $(BUILD)/antenna_strict
+
+.PHONY: antenna_strict antenna_strict_bad drc_extra
+
+antenna_strict:
+	$(PIN_CPUS) python3 tests/antenna_strict.py $(ANTENNA_GDS) --top $(DESIGN_NAME) --out $(ANTENNA_OUT) \
+	  --floor 100 --threads $(THREADS)
+
+# a Metal4 ratio of 245 must fail the check itself (exit 1)
+antenna_strict_bad:
+	status=0; python3 tests/antenna_strict.py --report tests/cases/antenna_over.lyrdb --out $(ANTENNA_OUT)_bad || status=$$?; \
+	[ $$status -eq 1 ] || { echo "antenna_strict_bad: exit $$status, 1 expected"; exit 1; }
+
+# sign-off's DRC with the kit's extra rules, on a copy of the level's
+# configuration in which only that setting differs
+DRC_EXTRA ?= $(BUILD)/drc_extra
+
+drc_extra:
+	mkdir -p $(DRC_EXTRA)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN_NAME).toml > $(DRC_EXTRA)/$(DESIGN_NAME).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(DESIGN_NAME).toml
+	signoff run $(DRC_EXTRA)/$(DESIGN_NAME).toml --only drc --out $(DRC_EXTRA)/run
+
 # supply current density from a sign-off run's static analysis, against the
 # technology LEF's DC limits
 IR_RUN ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME)
