@@ -41,16 +41,16 @@ ratios from 100 up, so that the worst nets below the limit are seen, and fails
 on any ratio over 220, the allowance in those notes, or on any other antenna
 marker. On two cores it ran 8.7 minutes.
 
-============ ======= ============
-rule         markers worst ratio
-============ ======= ============
-Ant.b Metal2 12      140.3
-Ant.b Metal3 196     195.8
-Ant.b Metal4 489     198.4
-Ant.b Metal5 727     199.8
-Ant.b TopMetal1 743  199.8
-Ant.b TopMetal2 743  199.8
-============ ======= ============
+=============== ======= ===========
+rule            markers worst ratio
+=============== ======= ===========
+Ant.b Metal2    12      140.3
+Ant.b Metal3    196     195.8
+Ant.b Metal4    489     198.4
+Ant.b Metal5    727     199.8
+Ant.b TopMetal1 743     199.8
+Ant.b TopMetal2 743     199.8
+=============== ======= ===========
 
 No ratio reaches 200, the kit's limit, so no net of release 1.0 needs a
 diode. The markers count nets with a ratio of 100 or more; a net appears under
