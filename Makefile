@@ -18,6 +18,7 @@ endif
 include tools/tools.mk
 include flow/top/top.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
