@@ -57,10 +57,10 @@ define eco_step
 	@grep -h '^eco:' $(ECO_LOGS)/eco_$(1).log
 endef
 
-$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START_DIR)/6_final.odb $(ECO_DIR)/patch/patch.tcl flow/eco/edit.tcl flow/eco/load.tcl
+$(ECO_RESULTS)/eco_1_edit.odb: $(ECO_START_DIR)/6_final.odb $(ECO_DIR)/patch/patch.tcl flow/eco/edit.tcl flow/eco/place.tcl flow/eco/load.tcl
 	$(call eco_step,edit,$<,ECO_PATCH=$(CURDIR)/$(ECO_DIR)/patch/patch.tcl)
 
-$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_edit.odb flow/eco/repair.tcl flow/eco/load.tcl
+$(ECO_RESULTS)/eco_2_repair.odb: $(ECO_RESULTS)/eco_1_edit.odb flow/eco/repair.tcl flow/eco/place.tcl flow/eco/load.tcl
 	$(call eco_step,repair,$<)
 
 $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_repair.odb flow/eco/route.tcl flow/eco/load.tcl

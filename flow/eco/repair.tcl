@@ -22,28 +22,38 @@ close $in
 set before [llength [$block getInsts]]
 set masters {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0
+# Sign-off read the event input paths through the mask comparators 0.23 ns
+# worse than this estimate, so setup repair keeps 0.3 ns in hand.
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -skip_cell_moves -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Only the cells that repair added or resized are legalized: the legalizer
-# would also take the gates of the edit off their sites under routed wires.
-set held {}
-dict for {name record} $masters {
-  lassign $record master status
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# Cells that repair added, resized or moved take the free sites nearest to
+# where repair put them, the resized and moved ones first.
+set moving {}
+set order {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict set moving $name 1
+    lappend order $name
+  } elseif {[dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set moving $name 1
+    set order [linsert $order 0 $name]
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+source flow/eco/place.tcl
+free_sites $moving
+foreach name $order {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  place_near $inst [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
 }
+check_placement -verbose
+
 set moved 0
 set resized 0
 dict for {inst record} $start {
