@@ -256,6 +256,50 @@ remove_fillers
 source flow/eco/place.tcl
 free_sites [array get is_new]
 
+# Each new register takes the clock leaf, reset and scan enable of the
+# nearest present register with the same clock and reset whose leaf still has
+# room below the flow's cluster size, since the tree stays as it is and the
+# kit's fanout limit of 8 binds its leaves too. The register then stands by
+# that neighbour.
+set leaf_size $::env(CTS_CLUSTER_SIZE)
+set classes [concat {*}$eco_classes]
+set register_class {}
+foreach entry $registers {
+  dict set register_class {*}$entry
+}
+set joined {}
+
+proc sinks {net} {
+  llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? 1 : [continue]}
+  }]
+}
+
+proc partner_with_room {x y names} {
+  global joined leaf_size
+  set best NULL
+  set best_distance {}
+  foreach name $names {
+    set other [eco_inst $name]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set leaf [[$other findITerm CLK] getNet]
+    set extra [expr {[dict exists $joined [$leaf getName]] ? [dict get $joined [$leaf getName]] : 0}]
+    if {[sinks $leaf] + $extra >= $leaf_size} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set partners {}
 set standing {}
 set waiting [lsort [array names is_new]]
 while {[llength $waiting]} {
@@ -313,6 +357,15 @@ while {[llength $waiting]} {
     } else {
       lassign [$inst getLocation] x y
     }
+    if {[info exists is_register($name)]} {
+      set partner [partner_with_room $x $y [dict get $classes [dict get $register_class $name]]]
+      if {$partner eq "NULL"} {
+        error "eco: no clock leaf with room for $name"
+      }
+      dict incr joined [[[$partner findITerm CLK] getNet] getName]
+      dict set partners $name $partner
+      lassign [$partner getLocation] x y
+    }
     place_near $inst $x $y
     dict set standing $name 1
   }
@@ -320,35 +373,9 @@ while {[llength $waiting]} {
 }
 check_placement
 
-# Each new register takes the clock leaf, reset and scan enable of the
-# nearest present register with the same clock and reset.
-proc nearest {inst names} {
-  lassign [$inst getLocation] x y
-  set best NULL
-  set best_distance {}
-  foreach name $names {
-    set other [eco_inst $name]
-    if {$other eq "NULL"} {
-      continue
-    }
-    lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-set classes [concat {*}$eco_classes]
 foreach entry $registers {
-  lassign $entry name class
-  set inst [$block findInst $name]
-  set partner [nearest $inst [dict get $classes $class]]
-  if {$partner eq "NULL"} {
-    error "eco: no register of $class for $name"
-  }
+  set inst [$block findInst [lindex $entry 0]]
+  set partner [dict get $partners [lindex $entry 0]]
   foreach pin {CLK RESET_B SCE} {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
