@@ -33,6 +33,7 @@ record_slice        GDS, sign-off  0.295        0.000     0.072     -          0
 record_top          GDS, sign-off  1.061        0.000     0.090     -          0     259,593   ``release.rst``
 release_slice       GDS, sign-off  0.295        0.000     0.072     -          0     258,316   ``release.rst``
 release_top         GDS, sign-off  1.061        0.000     0.090     -          0     259,593   ``release.rst``
+eco_mask            GDS, checks    0.088        0.000     0.102     -          0     -         ``eco_mask.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
