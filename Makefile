@@ -1,4 +1,6 @@
 LEVEL ?= slice
+# The ECO's configuration turns LEVEL into top, so the level as given is kept.
+FLOW_LEVEL := $(LEVEL)
 BUILD ?= build/$(LEVEL)
 
 # A run keeps its thread count on any machine, so that it repeats. Its cores
@@ -19,6 +21,21 @@ include tools/tools.mk
 include flow/top/top.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+
+# release of the top that the project checks, flat timing and views judge
+ifeq ($(FLOW_LEVEL),eco)
+RELEASE = 1.1
+SIGNOFF_NAME = edh_top_mask
+TOP_SIGNOFF = edh_top_mask
+TOP_BUILD = build/eco
+RELEASE_BUILD = build/eco
+else
+RELEASE = 1.0
+SIGNOFF_NAME = $(DESIGN_NAME)
+TOP_SIGNOFF = edh_top
+TOP_BUILD = build/top
+RELEASE_BUILD = build
+endif
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -179,8 +196,8 @@ four_state_bad:
 
 # flat timing of the whole hierarchy on sign-off's final netlists and parasitics,
 # one session for each mode and corner, and the reports made from it
-FLAT_DIR ?= build/flat
-FLAT_TOP ?= $(SIGNOFF_RUNS)/edh_top
+FLAT_DIR ?= $(RELEASE_BUILD)/flat
+FLAT_TOP ?= $(SIGNOFF_RUNS)/$(TOP_SIGNOFF)
 FLAT_SLICE ?= $(SIGNOFF_RUNS)/edh_slice
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/layout/final.v
@@ -191,7 +208,8 @@ FLAT_CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
-DELIVERABLES ?= runs/deliverables.rst
+# The committed table is that of the latest release, 1.1.
+DELIVERABLES ?= $(if $(filter 1.1,$(RELEASE)),runs/deliverables.rst,$(FLAT_DIR)/deliverables.rst)
 
 .PHONY: flat_timing clock_report clock_report_bad deliverable_table
 
@@ -215,7 +233,7 @@ clock_report_bad:
 	[ $$status -eq 1 ] || { echo "clock_report_bad: exit $$status, 1 expected"; exit 1; }
 
 deliverable_table:
-	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES)
+	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES) $(if $(filter 1.1,$(RELEASE)),--release 1.1)
 
 # antenna ratios of nets that cross a hardened block's edge, by a stricter
 # form of the kit's antenna deck that the script makes at run time
@@ -245,7 +263,7 @@ drc_extra:
 
 # supply current density from a sign-off run's static analysis, against the
 # technology LEF's DC limits
-IR_RUN ?= $(SIGNOFF_RUNS)/$(DESIGN_NAME)
+IR_RUN ?= $(SIGNOFF_RUNS)/$(SIGNOFF_NAME)
 DENSITY ?= $(BUILD)/current_density
 
 .PHONY: current_density current_density_bad
@@ -269,10 +287,13 @@ ci_function:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/edh_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice_function
 	signoff run signoff/edh_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
+	$(MAKE) LEVEL=eco eco_src
+	signoff run signoff/edh_top_mask.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/eco_function
 
-# Both levels go through detailed routing. Sign-off's routing and slack checks
-# fail on a router violation or a negative slack that signoff/pending does not
-# list, and the routed netlists are proved equal to the RTL.
+# Both levels and the ECO of the top go through detailed routing. Sign-off's
+# routing and slack checks fail on a router violation or a negative slack that
+# signoff/pending does not list, and the routed netlists are proved equal to
+# the RTL, the ECO's to the patched RTL.
 ci_flow:
 	$(MAKE) LEVEL=slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
 	signoff run signoff/edh_slice.toml --only routing,slack --out $(CI_OUT)/slice_layout
@@ -280,13 +301,16 @@ ci_flow:
 	$(MAKE) LEVEL=top synth floorplan place early check_placed check_floorplan route finish check_outline
 	signoff run signoff/edh_top.toml --only routing,slack --out $(CI_OUT)/top_layout
 	$(MAKE) LEVEL=top equivalence
+	$(MAKE) LEVEL=eco eco_src eco_synth eco
+	signoff run signoff/edh_top_mask.toml --only routing,slack --out $(CI_OUT)/eco_layout
+	$(MAKE) LEVEL=eco equivalence
 
-# every level from the RTL to GDS, each sign-off run whole, and the project's
-# own checks on the final netlists and layouts
+# every level from the RTL to GDS and the ECO of the top, each sign-off run
+# whole, and the project's own checks on the final netlists and layouts
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
 
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs. Each group
+# SIGNOFF_FLAGS passes --record or --release to every sign-off run. Each group
 # of project checks runs with -k, so that one failure does not hide the rest.
 SIGNOFF_FLAGS ?=
 
@@ -301,6 +325,11 @@ signoff:
 	$(MAKE) -k LEVEL=top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top handoff || echo "hand-off views" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=eco eco_src eco_synth eco
+	signoff run signoff/edh_top_mask.toml $(SIGNOFF_FLAGS) || echo "edh_top_mask sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=eco equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top_mask project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=eco flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.1" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=eco handoff || echo "hand-off views of release 1.1" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 clean:

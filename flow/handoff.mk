@@ -1,11 +1,11 @@
 # hand-off views of the signed-off top, each made from the file or run that
 # sign-off judged (HANDOFF_ROOT takes them from another checkout's build)
-HANDOFF ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
+HANDOFF ?= $(RELEASE_BUILD)/handoff
+HANDOFF_WORK ?= $(RELEASE_BUILD)/handoff_work
 HANDOFF_ROOT ?= .
-HANDOFF_TOP_RUN ?= $(HANDOFF_ROOT)/build/signoff/edh_top
+HANDOFF_TOP_RUN ?= $(HANDOFF_ROOT)/build/signoff/$(TOP_SIGNOFF)
 HANDOFF_SLICE_RUN ?= $(HANDOFF_ROOT)/build/signoff/edh_slice
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/top/results/ihp-sg13g2/edh_top/base
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/$(TOP_BUILD)/results/ihp-sg13g2/edh_top/base
 HANDOFF_SLICE_GDS ?= $(HANDOFF_ROOT)/build/slice/results/ihp-sg13g2/edh_slice/base/6_final.gds
 HANDOFF_SLICE_VIEWS ?= $(HANDOFF_ROOT)/build/slice/views
 HANDOFF_CONSTRAINTS ?= $(HANDOFF_ROOT)/constraints
