@@ -14,9 +14,29 @@ gds = "build/eco/results/ihp-sg13g2/edh_top/base/6_final.gds"
 [frozen]
 start = "build/top/results/ihp-sg13g2/edh_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # next state of the route bits of each lane head (head_kind), which a masked photon leaves clear
+  "_19051_", "_19052_", "_19053_", "_19054_", "_19055_", "_19056_", "hold5883",
+  "_19839_", "_19840_", "_19841_", "_19842_", "_19843_", "_19844_",
+  "_19862_", "_19863_", "_19864_", "_19865_", "_19866_", "_19867_", "_19868_", "hold5691",
+  "_19850_", "_19851_", "_19852_", "_19853_", "_19854_", "_19855_", "_19856_",
+  # next state of the crossbar's quiet_count, whose gates the patched synthesis builds differently
+  "_20215_", "_20216_", "_20217_", "_20218_", "_20219_", "_20220_", "_20221_", "_20222_",
+  "_20223_", "_20224_", "_20225_", "_20226_", "_20227_", "_20228_", "_20229_", "_20230_",
+  "_20231_", "_20232_", "_20233_", "_20234_", "_20235_", "_20236_", "rebuffer5088",
+  # mask entries and their working copy, new sinks of the clk_core tree
+  "u_config.mask*",
+]
+reason = "the hot-pixel mask replaces the old cones of the lane heads' route bits and of the quiet count, and adds 96 registers on the existing clk_core gate"
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+# Cells of release 1.0 keep their sizes, so that its timing holds outside the
+# new cones.
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # Placed cells may come to 1.5 times what synthesis adds to release 1.0's
