@@ -22,21 +22,6 @@ include flow/top/top.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
 
-# release of the top that the project checks, flat timing and views judge
-ifeq ($(FLOW_LEVEL),eco)
-RELEASE = 1.1
-SIGNOFF_NAME = edh_top_mask
-TOP_SIGNOFF = edh_top_mask
-TOP_BUILD = build/eco
-RELEASE_BUILD = build/eco
-else
-RELEASE = 1.0
-SIGNOFF_NAME = $(DESIGN_NAME)
-TOP_SIGNOFF = edh_top
-TOP_BUILD = build/top
-RELEASE_BUILD = build
-endif
-
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SLOW_CELLS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -194,6 +179,21 @@ four_state_bad:
 	  $(GATES)/four_state_bad/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
 	[ $$status -eq 1 ] || { echo "four_state_bad: exit $$status, 1 expected"; exit 1; }
 
+# release of the top that the project checks, flat timing and views judge
+ifeq ($(FLOW_LEVEL),eco)
+RELEASE = 1.1
+SIGNOFF_NAME = edh_top_mask
+TOP_SIGNOFF = edh_top_mask
+TOP_BUILD = build/eco
+RELEASE_BUILD = build/eco
+else
+RELEASE = 1.0
+SIGNOFF_NAME = $(DESIGN_NAME)
+TOP_SIGNOFF = edh_top
+TOP_BUILD = build/top
+RELEASE_BUILD = build
+endif
+
 # flat timing of the whole hierarchy on sign-off's final netlists and parasitics,
 # one session for each mode and corner, and the reports made from it
 FLAT_DIR ?= $(RELEASE_BUILD)/flat
@@ -280,6 +280,9 @@ current_density_bad:
 
 # continuous integration: the README's test command
 CI_OUT = build/ci
+
+# release 1.1 on the routed top, patches in the order they apply
+ECO_PATCHES = eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch
 
 ci: ci_function ci_flow
 

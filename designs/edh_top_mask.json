@@ -64,14 +64,13 @@
       "+test=timestamps",
       "+test=backpressure",
       "+test=slow_host",
-      "+test=config",
+      "+test=config +then=mask",
       "+test=reset_core",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
       "+test=reset_stale",
       "+test=config_first",
-      "+test=lane_order",
-      "+test=mask"
+      "+test=lane_order"
     ]
   },
   "spec": "doc/specification.rst",
