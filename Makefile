@@ -281,9 +281,6 @@ current_density_bad:
 # continuous integration: the README's test command
 CI_OUT = build/ci
 
-# release 1.1 on the routed top, patches in the order they apply
-ECO_PATCHES = eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch
-
 ci: ci_function ci_flow
 
 ci_function:
@@ -330,7 +327,7 @@ signoff:
 	$(MAKE) LEVEL=top handoff || echo "hand-off views" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco eco_src eco_synth eco
 	signoff run signoff/edh_top_mask.toml $(SIGNOFF_FLAGS) || echo "edh_top_mask sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=eco equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top_mask project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=eco equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict || echo "edh_top_mask project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.1" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco handoff || echo "hand-off views of release 1.1" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi

@@ -47,11 +47,10 @@ figure = "cells_added_over_budget"
 value = "cells_added - 1.5 * (synth_cells - 12274)"
 max = 0
 
-# The kit's extra DRC rules run on one core, and over an hour on this die. The
-# ECO leaves the slices and the SRAMs as they are, so they are left out here as
-# at release 1.0.
+# The kit's extra rules took 699 s on the release 1.0 top with four cores, so
+# they run here. A release run of over 10,000 cells still leaves them out.
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"

@@ -2,6 +2,7 @@
 # layout edit on the release database
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
+# patches in the order in which they apply
 ECO_PATCHES ?= eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch
 
 ECO_START_DIR ?= build/top/results/ihp-sg13g2/edh_top/base
