@@ -54,6 +54,39 @@ proc eco_note {name value} {
   close $out
 }
 
+# nets whose pins changed since the start (new, rewired, or on a new or
+# resized cell), and those of them that are new
+proc eco_changed_nets {} {
+  set start {}
+  set in [open $::env(ECO_START_NETS)]
+  while {[gets $in line] >= 0} {
+    dict set start {*}$line
+  }
+  close $in
+  set changed {}
+  set added {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set name [$net getName]
+    if {![dict exists $start $name]} {
+      lappend changed $net
+      lappend added $net
+    } elseif {[dict get $start $name] ne [lsort $pins]} {
+      lappend changed $net
+    }
+  }
+  return [list $changed $added]
+}
+
 proc eco_save {} {
   write_db $::env(ECO_OUTPUT)
 }
