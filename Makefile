@@ -293,7 +293,8 @@ ci_function:
 # Both levels and the ECO of the top go through detailed routing. Sign-off's
 # routing and slack checks fail on a router violation or a negative slack that
 # signoff/pending does not list, and the routed netlists are proved equal to
-# the RTL, the ECO's to the patched RTL.
+# the RTL, the ECO's to the patched RTL. The ECO repairs on the parasitics of
+# the top's routing and slack run, since CI has no whole sign-off run.
 ci_flow:
 	$(MAKE) LEVEL=slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
 	signoff run signoff/edh_slice.toml --only routing,slack --out $(CI_OUT)/slice_layout
@@ -301,7 +302,7 @@ ci_flow:
 	$(MAKE) LEVEL=top synth floorplan place early check_placed check_floorplan route finish check_outline
 	signoff run signoff/edh_top.toml --only routing,slack --out $(CI_OUT)/top_layout
 	$(MAKE) LEVEL=top equivalence
-	$(MAKE) LEVEL=eco eco_src eco_synth eco
+	$(MAKE) LEVEL=eco eco_src eco_synth eco ECO_SPEF_DIR=$(CI_OUT)/top_layout/parasitics
 	signoff run signoff/edh_top_mask.toml --only routing,slack --out $(CI_OUT)/eco_layout
 	$(MAKE) LEVEL=eco equivalence
 
