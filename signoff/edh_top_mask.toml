@@ -26,8 +26,10 @@ except = [
   "_20231_", "_20232_", "_20233_", "_20234_", "_20235_", "_20236_", "rebuffer5088",
   # mask entries and their working copy, new sinks of the clk_core tree
   "u_config.mask*",
+  # leaf buffers of the new registers, on input nets of present leaves with room
+  "eco_clock_leaf_*",
 ]
-reason = "the hot-pixel mask replaces the old cones of the lane heads' route bits and of the quiet count, and adds 96 registers on the existing clk_core gate"
+reason = "the hot-pixel mask replaces the old cones of the lane heads' route bits and of the quiet count, and adds 96 registers on the existing clk_core gate, clocked through 12 leaf buffers of their own because the present leaves have no room within the fanout and slew limits"
 
 [[goal]]
 figure = "cells_moved"

@@ -256,37 +256,25 @@ remove_fillers
 source flow/eco/place.tcl
 free_sites [array get is_new]
 
-# Each new register takes the clock leaf, reset and scan enable of the
-# nearest present register with the same clock and reset whose leaf still has
-# room below the flow's cluster size, since the tree stays as it is and the
-# kit's fanout limit of 8 binds its leaves too. The register then stands by
-# that neighbour.
+# Each new register takes the reset and scan enable of the nearest present
+# register with the same clock and reset, and stands by the gates that drive
+# it. The new registers of a clock get leaf buffers of their own, in groups of
+# the flow's cluster size, since the kit's fanout limit of 8 binds the leaves
+# too. Joined to present leaves, new registers up to 290 um from the leaf's
+# driver took the clock slew to 188 ps at the typical corner, against 150.
 set leaf_size $::env(CTS_CLUSTER_SIZE)
 set classes [concat {*}$eco_classes]
 set register_class {}
 foreach entry $registers {
   dict set register_class {*}$entry
 }
-set joined {}
 
-proc sinks {net} {
-  llength [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? 1 : [continue]}
-  }]
-}
-
-proc partner_with_room {x y names} {
-  global joined leaf_size
+proc nearest_partner {x y names} {
   set best NULL
   set best_distance {}
   foreach name $names {
     set other [eco_inst $name]
     if {$other eq "NULL"} {
-      continue
-    }
-    set leaf [[$other findITerm CLK] getNet]
-    set extra [expr {[dict exists $joined [$leaf getName]] ? [dict get $joined [$leaf getName]] : 0}]
-    if {[sinks $leaf] + $extra >= $leaf_size} {
       continue
     }
     lassign [$other getLocation] other_x other_y
@@ -358,13 +346,11 @@ while {[llength $waiting]} {
       lassign [$inst getLocation] x y
     }
     if {[info exists is_register($name)]} {
-      set partner [partner_with_room $x $y [dict get $classes [dict get $register_class $name]]]
+      set partner [nearest_partner $x $y [dict get $classes [dict get $register_class $name]]]
       if {$partner eq "NULL"} {
-        error "eco: no clock leaf with room for $name"
+        error "eco: no present register of the clock and reset of $name"
       }
-      dict incr joined [[[$partner findITerm CLK] getNet] getName]
       dict set partners $name $partner
-      lassign [$partner getLocation] x y
     }
     place_near $inst $x $y
     dict set standing $name 1
@@ -376,12 +362,98 @@ check_placement
 foreach entry $registers {
   set inst [$block findInst [lindex $entry 0]]
   set partner [dict get $partners [lindex $entry 0]]
-  foreach pin {CLK RESET_B SCE} {
+  foreach pin {RESET_B SCE} {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
     $iterm connect [[$partner findITerm $pin] getNet]
   }
 }
+
+# serpentine order in 40 um bands of rows, as the chains were stitched
+proc serpentine {insts} {
+  set band [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Leaf buffers of the new registers: groups of the flow's cluster size in
+# serpentine order, each driven by an sg13g2_buf_4 on the input net of the
+# nearest present leaf whose net still has room below the fanout limit. Copies
+# of the neighbouring sg13g2_buf_2 leaves left a spread group at 161 ps of
+# slew, and twelve leaves on one input net took its fanout to 19.
+proc center {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]
+}
+
+proc loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? 1 : [continue]}
+  }]
+}
+
+set by_class {}
+foreach entry $registers {
+  dict lappend by_class [lindex $entry 1] [$block findInst [lindex $entry 0]]
+}
+set leaf_master [$db findMaster sg13g2_buf_4]
+set leaves 0
+dict for {class members} $by_class {
+  set present [lmap name [dict get $classes $class] {
+    set other [eco_inst $name]
+    expr {$other eq "NULL" ? [continue] : $other}
+  }]
+  set ordered [serpentine $members]
+  for {set first 0} {$first < [llength $ordered]} {incr first $leaf_size} {
+    set group [lrange $ordered $first [expr {$first + $leaf_size - 1}]]
+    lassign [center $group] x y
+
+    set best {}
+    foreach other $present {
+      set leaf_cell [[driver_of [[$other findITerm CLK] getNet]] getInst]
+      set input [[$leaf_cell findITerm A] getNet]
+      if {[loads $input] >= $leaf_size} {
+        continue
+      }
+      lassign [$leaf_cell getLocation] leaf_x leaf_y
+      set cost [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $input $leaf_cell]
+      }
+    }
+    if {$best eq {}} {
+      error "eco: no clock net with room for a leaf of class $class"
+    }
+    lassign $best cost input leaf_cell
+
+    set name eco_clock_leaf_[incr leaves]
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set is_new($name) 1
+    place_near $buffer $x $y
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    foreach inst $group {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "eco: $name on the input of [$leaf_cell getName], [expr {$cost / 1000.0}] um away, clocks [llength $group] registers"
+  }
+}
+eco_note "clock leaves added" $leaves
 set registers [lmap entry $registers { $block findInst [lindex $entry 0] }]
 
 set moved 0
@@ -478,18 +550,6 @@ foreach chain {16 17 18 19} {
 
 proc flop_count {stages} {
   llength [lsearch -all -index 0 $stages flop]
-}
-
-# serpentine order in 40 um bands of rows, as the chains were stitched
-proc serpentine {insts} {
-  set band [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-  }
-  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 proc distance {a b} {
