@@ -31,3 +31,20 @@ edh_top,setup_slack_ns,1.06128
 edh_top,synth_cells,12274
 edh_top,timed_endpoints,11242
 edh_top,wire_length_um,1.56141e+06
+edh_top_mask,bench_drain_cycles,2048
+edh_top_mask,bench_events_per_kcycle,1000
+edh_top_mask,bench_extract_cycles,2086
+edh_top_mask,cell_area_um2,271841
+edh_top_mask,cells_added_over_budget,-174
+edh_top_mask,core_area_um2,983641
+edh_top_mask,die_area_um2,5.38073e+06
+edh_top_mask,excepted_endpoints,1538
+edh_top_mask,exceptions,10
+edh_top_mask,hold_slack_ns,0.09071
+edh_top_mask,max_delays_ns,38
+edh_top_mask,period_ns,8
+edh_top_mask,power_mw,184.926
+edh_top_mask,setup_slack_ns,0.166112
+edh_top_mask,synth_cells,12902
+edh_top_mask,timed_endpoints,11818
+edh_top_mask,wire_length_um,1.68983e+06
