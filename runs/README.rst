@@ -33,7 +33,11 @@ record_slice        GDS, sign-off  0.295        0.000     0.072     -          0
 record_top          GDS, sign-off  1.061        0.000     0.090     -          0     259,593   ``release.rst``
 release_slice       GDS, sign-off  0.295        0.000     0.072     -          0     258,316   ``release.rst``
 release_top         GDS, sign-off  1.061        0.000     0.090     -          0     259,593   ``release.rst``
-eco_mask            GDS, checks    0.088        0.000     0.102     -          0     -         ``eco_mask.rst``
+eco_mask_1          GDS, checks    0.088        0.000     0.102     -          0     -         ``eco_mask.rst``
+eco_mask_2          GDS, checks    0.109        0.000     0.092     -          0     -         ``eco_mask.rst``
+record_1.1_try      GDS, sign-off  0.109        0.000     0.092     -          0     271,792   ``eco_mask.rst``
+eco_clock_leaves    GDS, checks    0.166        0.000     0.091     -          0     -         ``eco_mask.rst``
+record_1.1          GDS, sign-off  0.166        0.000     0.091     -          0     271,841   ``eco_mask.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -43,3 +47,11 @@ and DRC is the router's checker as sign-off runs it. ``first_slice`` and
 ``first_top`` are the first signed-off layouts, whose record is
 ``runs/release.rst`` of commit ``8f49160``; ``baseline`` rebuilt that commit
 and gave the same figures.
+
+The ECO rows are the top of release 1.1. ``eco_mask_1`` and ``eco_mask_2`` are
+the first layouts of the mask ECO, before and after its repair was confined to
+the changed logic; ``record_1.1_try`` is a whole ``make signoff --record`` of
+commit ``68363d9``, in which the ECO failed sign-off's clock slew check, and
+``eco_clock_leaves`` the layout that gave the new flops leaf buffers of their
+own. ``record_1.1`` is the ``make signoff --record`` of commit ``87e08cb``,
+which passed whole.

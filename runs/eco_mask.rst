@@ -3,10 +3,12 @@ Hot-pixel mask ECO
 
 The hot-pixel mask of release 1.1 (specification, Event path, Hot-pixel mask)
 was built as a functional ECO on the routed release top with ``make eco``, from
-the RTL patch of the mask alone. The slices, the clock tree and every start cell
-stay where they were. From the patched sources to the GDS the run took 22 s on
-four cores, and sign-off's size, placement, routing, slack, frozen, electrical,
-bench and goals checks passed on it.
+the RTL patch of the mask. The slices, the clock tree and every start cell
+stay where they were. From the patched sources to the GDS the run takes about
+15 s on six cores. The figures below are from run ``record_1.1``, the
+``make signoff --record`` of commit ``87e08cb``, in which all three sign-off
+configurations passed whole (``SIGNOFF PASS edh_top_mask: 30 passed``) and
+every project script passed on the ECO layout.
 
 The patched top synthesizes to 12,902 cells against 12,274. Comparing the fan-in
 cones of the two netlists register by register found 23 registers whose next
@@ -19,28 +21,41 @@ every random pattern, but its new cone reaches one more event input bit
 ========================== ================== ==================
 sign-off figure            release 1.0        ECO
 ========================== ================== ==================
-setup slack, slow (ns)     1.061              0.109
-hold slack, slow (ns)      0.345              0.348
-setup slack, fast (ns)     2.852              2.657
-hold slack, fast (ns)      0.090              0.092
-cells added                -                  771
+setup slack, slow (ns)     1.061              0.166
+hold slack, slow (ns)      0.345              0.299
+setup slack, fast (ns)     2.852              2.684
+hold slack, fast (ns)      0.090              0.091
+cells added                -                  768
 cells removed              -                  51
 cells resized, moved       -                  0, 0
-nets rerouted              -                  1,250
+nets rerouted              -                  1,200
+placed cells               15,398             16,116
+clock slew, typical (ps)   118.7              118.7
+power (mW)                 184.06             184.93
 router violations          0                  0
 longest top scan chain     839                839
 scan chain 17              600                696
 ========================== ================== ==================
 
+The 768 added cells are the 620 copied gates, the 96 new flops, 12 clock leaf
+buffers and 40 repair cells, against a budget of 942 (1.5 times the 628 cells
+that synthesis adds). The frozen check found no change of ports, pins, pin
+order, outline, placement or clock tree beyond the 51 removed cells, the 96
+new flops and the 12 leaf buffers that its exceptions name. The kit's extra
+DRC rules ran in this configuration and passed in 574 s, and the stricter
+antenna deck across the slices' edges (``runs/top_decks.rst``) found no ratio
+over 199.8.
+
 The new flops run on clk_core and joined chain 17, the shorter of the two
 chains of clk_core alone, between two of its registers, with no lockup latch.
 Chain 19 is shorter but holds the clk_pt registers alone, as the shift mode
-requires. The equivalence check proved the ECO's final netlist equal to the
-patched RTL in 8 s. An earlier layout of the same edit was found not equal to
-the release RTL, and two runs of ``make eco`` wrote the same database, DEF and
-netlist. On that earlier layout ``make scan_shift`` shifted every chain clean,
-chain 17 with 696 flops, and ``make four_state`` and ``make check_outline``
-passed.
+requires. In run ``record_1.1`` the equivalence check proved the ECO's final
+netlist equal to the patched RTL, sign-off's rtl check proved all 2,361
+registers without random cycles, ``make scan_shift`` shifted every chain clean
+(chain 17 with 696 flops), and ``make four_state``, ``current_density`` and
+``check_outline`` passed. An earlier layout of the same edit was found not
+equal to the release RTL, and two runs of ``make eco`` wrote the same
+database, DEF and netlist.
 
 Cell budget
 -----------
@@ -125,27 +140,53 @@ Clock leaves
 
 Each new flop first joined the clock leaf of its nearest register of the same
 clock and reset. Three leaves then carried 24 to 55 sinks against the kit's
-fanout limit of 8, which sign-off's electrical check fails. A new flop now joins
-the nearest leaf with fewer sinks than the flow's cluster size of 8 and stands
-beside it, and no leaf is over.
+fanout limit of 8, which sign-off's electrical check fails. Joining only leaves
+with room below 8 passed that check, but the whole sign-off run of the record
+failed on clock slew at the typical corner, which the ECO's own timing does
+not read:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 187.91 ps (at most 150), u_config.mask_pixel[16]$_DFFE_PP0P_/CLK; 35 of 2361 pins over
+
+The leaves beside the configuration unit are ``sg13g2_buf_2`` cells, and the
+crowded rows had put some new flops up to 290 um from the leaf that clocked
+them. Two new flops a leaf at most still left 8 pins at 179 ps. The new flops
+now stand by their own logic and get leaf buffers of their own: in groups of
+eight in serpentine order, each group is driven by an ``sg13g2_buf_4`` on the
+input net of the nearest present leaf whose net has room below the fanout
+limit. Copies of the neighbouring leaf on its own input net, tried first, put
+twelve leaves on one net (fanout 19) and left one spread group at 161 ps.
+
+=============================================== ========== ======= =========
+new flops on the clock tree                     worst slew fanout  setup
+                                                typ (ps)   over 8  slow (ns)
+=============================================== ========== ======= =========
+nearest present leaf with room                  187.9      0       0.109
+the same, two new flops a leaf at most          178.7      0       0.126
+own leaves, copies of the neighbouring leaf     160.7      1 (19)  0.128
+own ``sg13g2_buf_4`` leaves on nets with room   within 150 0       0.166
+=============================================== ========== ======= =========
+
+The twelve leaf buffers are new cells of the clock tree, so the frozen
+table's exceptions name them (``eco_clock_leaf_*``) beside the new flops.
 
 Open
 ----
 
-* Only the size, placement, routing, slack, frozen, electrical, bench and
-  goals checks of sign-off were run on the ECO layout. DRC, LVS, antennas,
-  crossings and the gate-level simulation were not.
-* The ECO's own report reads -0.012 ns of hold at the fast corner, at
-  ``g_lane[0].u_lane.head_data[11]``, a 1.0 endpoint that repair now leaves
-  alone (the start layout reads -0.008 ns there with the same constraints and
-  parasitics). Sign-off reads 0.092 ns on the whole layout.
-* The worst setup path runs from ``ev_data[67]`` through 1.0's hold buffer
-  and six comparator gates into ``g_lane[2].u_lane.head_kind[4]``, with
-  0.109 ns left against 1.061 ns at release 1.0. Placing the comparators by
-  the lane heads was not tried.
+* The new input paths leave 0.166 ns of setup at the slow corner against
+  1.061 ns at release 1.0. The worst runs from ``ev_data[93]`` through the
+  comparators into a lane head's route bit. The comparators tap the event
+  inputs behind the hold buffers that release 1.0 put on them, and placing
+  them by the lane heads or ahead of those buffers was not tried.
 * The quiet count is still copied. Its new cone reaches ``ev_data[52]`` as
   well, and no formal proof that both cones agree was run.
-* ``make scan_shift``, ``make four_state``, ``make check_outline`` and the
-  repeat of ``make eco`` were not run again after repair was confined.
-* The router rerouted 1,250 nets by sign-off's count, of which the ECO itself
-  changed 970 (771 of them new); the rest are neighbours that made way.
+* Skew of clk_core across the block rose from 0.302 to 0.473 ns (slow corner,
+  flat), to the new leaves beside the configuration unit, within the limit of
+  0.8 ns.
+* The ECO's own report reads -0.012 ns of hold at the fast corner, at
+  ``g_lane[0].u_lane.head_data[11]``, a 1.0 endpoint that repair leaves alone
+  (the start layout reads -0.008 ns there with the same constraints and
+  parasitics). Sign-off reads 0.091 ns on the whole layout.
+* The router rerouted 1,200 nets by sign-off's count, of which the ECO itself
+  changed 887 (768 of them new); the rest are neighbours that made way.

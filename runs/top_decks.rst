@@ -52,10 +52,36 @@ Ant.b TopMetal1 743     199.8
 Ant.b TopMetal2 743     199.8
 =============== ======= ===========
 
-No ratio reaches 200, the kit's limit, so no net of release 1.0 needs a
-diode. The markers count nets with a ratio of 100 or more; a net appears under
-every layer from the one at which it first reaches 100. The first run wrote
-no report, because the deck resolves a relative report path against the
+No ratio reaches 200, the kit's limit, so no net of release 1.0 needs a diode.
+A marker is a gate whose net has a ratio of 100 or more, and it appears under
+every layer from the one at which its net first reaches 100. The first run
+wrote no report, because the deck resolves a relative report path against the
 layout's folder; the script now passes absolute paths and fails when no report
 database appears, as it did then. ``make antenna_strict_bad`` judges a report
 with one Metal4 ratio of 245 and sees the check fail.
+
+Release 1.1
+-----------
+
+The configuration of release 1.1 (``signoff/edh_top_mask.toml``) runs the
+extra rules in its own ``drc`` check. In run ``record_1.1`` (commit
+``87e08cb``) that check ran 862 rules on the ECO top and passed in 574 s. The
+``--release`` run of release 1.1 leaves them out, as sign-off does for any
+release of over 10,000 cells.
+
+``make signoff`` runs ``make LEVEL=eco antenna_strict`` on the ECO top. In run
+``record_1.1`` it ran 7.2 minutes on six cores and passed.
+
+=============== ======= ===========
+rule            markers worst ratio
+=============== ======= ===========
+Ant.b Metal2    12      140.3
+Ant.b Metal3    204     195.8
+Ant.b Metal4    573     199.7
+Ant.b Metal5    811     199.8
+Ant.b TopMetal1 827     199.8
+Ant.b TopMetal2 827     199.8
+=============== ======= ===========
+
+The ECO's new and rerouted nets add 84 markers at 100 or more, none of them
+at 200, so no net of release 1.1 needs a diode either.
