@@ -17,7 +17,90 @@ run is named. The figures were read on run ``record`` of commit ``8efa869``,
 whose design files are the same, and the release run reproduced every
 sign-off figure, the flat timing and the deliverable table exactly.
 Positions are in um from the block's origin, its lower left corner. Times are
-in ns.
+in ns. The section Release 1.1 gives what differs in release 1.1.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the hot-pixel mask (specification, Event path, Hot-pixel
+mask) as a functional ECO on the layout of release 1.0. Four configuration
+registers, ``mask0`` to ``mask3`` at addresses 8 to 11, are written by CONFIG
+words on lane 0 like the others (interface, Configuration registers), and
+photons of a masked pixel are dropped at the lane head. Ports, handshakes,
+pins, outline, supplies and the slices are those of release 1.0, and the SDCs
+are the same files. The figures below are from run ``record_1.1``, the
+``make signoff --record`` of commit ``87e08cb``, whose design is that of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - pins (LEF shapes, layers, positions)
+     - as in section Pins
+     - unchanged, all 842 layer and rectangle entries equal
+   * - LEF antenna figures
+     - 
+     - ``ev_data[23]`` and ``ev_data[60]`` have new Metal4 figures, since
+       their wires were rerouted
+   * - top registers
+     - 2,263
+     - 2,359
+   * - placed cells of the top
+     - 15,398
+     - 16,116
+   * - chain 17
+     - 600 flip-flops
+     - 696 flip-flops, no lockup latch
+   * - setup at the event inputs, sign-off (slow)
+     - +1.061
+     - +0.166 (``ev_data[93]`` into lane 3's head)
+   * - hold, sign-off (fast)
+     - +0.090
+     - +0.091
+   * - mean clk_core arrival of the top's registers, slow / typ / fast
+     - 2.304 / 1.423 / 0.926
+     - 2.351 / 1.451 / 0.942
+   * - mean clk_half arrival of the top's registers, slow / typ / fast
+     - 2.419 / 1.494 / 0.974
+     - 2.447 / 1.510 / 0.982
+   * - clk_core skew across the block, flat (slow)
+     - 0.302
+     - 0.473
+   * - clk_core insertion at the slices, flat (slow)
+     - 2.38 to 2.49
+     - 2.40 to 2.50
+   * - clk_half against clk_core at the slice pins, flat (slow)
+     - 0.095 at most
+     - 0.101 at most
+   * - power on the workload
+     - 184.06 mW
+     - 184.93 mW
+   * - static IR drop
+     - 0.162%
+     - 0.163%
+
+The 96 new registers are clocked from clk_core through 12 leaf buffers of
+their own, which hang on present branches of the tree, so the mean arrival of
+the top's registers, the port reference of the SDCs, moves 0.047 ns later at
+the slow corner and 0.016 ns at the fast corner. A chip that balances its
+tree to the block must use the figures of release 1.1. The event inputs keep
+their budget of 3.5 ns, but the block's own margin behind it is now 0.166 ns,
+so the budget must be held.
+
+``make LEVEL=eco handoff`` builds the views of release 1.1 into
+``build/eco/handoff/`` from the ECO's sign-off run, as ``make handoff`` builds
+those of release 1.0 into ``build/handoff/``, and holds them to each other in
+the same way. The sizes of run ``record_1.1`` are: ``edh_top.gds`` 40,483,890
+bytes, ``edh_top.lef`` 275,962, ``edh_top_slow.lib``, ``_typ.lib`` and
+``_fast.lib`` 1,199,360, 1,211,118 and 1,227,831, ``edh_top_func.sdc`` 165,650
+and ``edh_top_shift.sdc`` 165,373, ``edh_top.v`` 2,058,468 and each
+``edh_top_CORNER.spef`` about 20.0 MB. The slice's views are those of release
+1.0. Every other figure of this document is of release 1.0.
 
 
 Outline and orientation

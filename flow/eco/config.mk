@@ -11,3 +11,6 @@ TOP_VERILOG_FILES := $(VERILOG_FILES)
 export VERILOG_FILES := $(addprefix $(ECO_SOURCES)/,$(TOP_VERILOG_FILES)) \
   $(filter-out $(addprefix $(ECO_SOURCES)/,$(TOP_VERILOG_FILES)), \
     $(wildcard $(ECO_SOURCES)/rtl/lib/*.sv) $(wildcard $(ECO_SOURCES)/rtl/top/*.sv))
+
+# the ECO top's picture beside that of release 1.0
+ROUTED_PICTURE = runs/edh_top_mask_routed.png

@@ -26,7 +26,9 @@ top_picture:
 	  openroad -exit -no_init flow/top/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # picture of the routed design for the run records
+ROUTED_PICTURE ?= runs/$(DESIGN_NAME)_routed.png
+
 routed_picture:
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS)" DEF_FILE=$(RESULTS)/6_final.def \
-	  IMAGE_FILE=$(CURDIR)/runs/$(DESIGN_NAME)_routed.png \
+	  IMAGE_FILE=$(CURDIR)/$(ROUTED_PICTURE) \
 	  openroad -exit -no_init flow/top/picture.tcl > $(BUILD)/routed_picture.log 2>&1
