@@ -817,23 +817,25 @@ the README and ``flow/handoff.mk`` describe.
 ``make handoff_check`` then holds the views to each other. It fails when a GDS
 shape lies past the LEF's outline, when the LEF, a model and the netlist differ
 in a signal pin, bus bit or direction, when ``VDD`` or ``VSS`` is missing from
-TopMetal2, or when an SDC gives a warning or an error when read and timed at
-each corner.
+TopMetal2, when a LEF pin rectangle has no GDS pin shape of the same box on
+its layer or a pin has no GDS label inside its shapes, or when an SDC gives a
+warning or an error when read and timed at each corner.
 
 
 Not checked
 ===========
 
-* The kit's extra DRC rules at the top (``[decks] extra_rules = false`` in
-  ``signoff/edh_top.toml``). The slices pass them at their own level.
+* The kit's extra DRC rules in the release runs, which sign-off leaves out of
+  any release of over 10,000 cells. They passed in the record runs at the
+  slice and on the release 1.1 top, and on the release 1.0 top in a run of
+  their own (``runs/top_decks.rst``).
 * Metal density, at both levels.
 * Timing simulation of the netlists with delays.
 * Scan capture. Only modes func and shift are timed, and the project generates
   no test patterns, so the fault coverage of the chains is not known.
 * Memory test, since the SRAMs' BIST inputs are tied off.
 * The connection of a chip grid to the TopMetal2 straps.
-* The LEF's pin shapes against the GDS, the SPEF files against the netlists
-  and the models against flat timing.
+* The SPEF files against the netlists and the models against flat timing.
 * Flat timing in mode shift, which reports skew only. The shift ports are
   timed against the top's own reference in its sign-off.
 * Dynamic supply noise. The IR-drop analysis is static.
