@@ -44,3 +44,7 @@ they take 62% (run records ``slice_place_3`` and ``outline.rst``), in a die of
 
 The top synthesizes to 12,274 standard cells (199,467 um2, 2,263 registers) with the slices as black boxes
 (run ``release``), against the first estimate of 22,000.
+The top of release 1.1, with the hot-pixel mask, synthesizes to 12,902
+standard cells and 2,359 registers, 628 cells more than release 1.0, of which
+the ECO places 768 in the release 1.0 layout, for 16,116 placed cells at the
+top and 69,724 in all (run ``record_1.1``, ``runs/eco_mask.rst``).

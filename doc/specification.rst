@@ -8,7 +8,8 @@ counts, so they narrow onto the laser returns. Once a frame the block reports
 the two strongest returns of each pixel. It is built in IHP SG13G2 for
 125 MHz. The top level, ``edh_top``, contains four identical hardened
 partitions of ``edh_slice`` (``u_slice0`` to ``u_slice3``), 18 SRAM macros and
-about 69,006 placed cells (run ``release``).
+about 69,006 placed cells at release 1.0 (run ``release``) and 69,724 at
+release 1.1 (run ``record_1.1``).
 
 Ports, word formats, configuration registers and the outcome of colliding
 requests are given in the interface document (Silchar-EDH interface).
