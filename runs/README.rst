@@ -38,6 +38,7 @@ eco_mask_2          GDS, checks    0.109        0.000     0.092     -          0
 record_1.1_try      GDS, sign-off  0.109        0.000     0.092     -          0     271,792   ``eco_mask.rst``
 eco_clock_leaves    GDS, checks    0.166        0.000     0.091     -          0     -         ``eco_mask.rst``
 record_1.1          GDS, sign-off  0.166        0.000     0.091     -          0     271,841   ``eco_mask.rst``
+release_1.1         GDS, sign-off  0.166        0.000     0.091     -          0     271,841   ``eco_mask.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -54,4 +55,5 @@ the changed logic; ``record_1.1_try`` is a whole ``make signoff --record`` of
 commit ``68363d9``, in which the ECO failed sign-off's clock slew check, and
 ``eco_clock_leaves`` the layout that gave the new flops leaf buffers of their
 own. ``record_1.1`` is the ``make signoff --record`` of commit ``87e08cb``,
-which passed whole.
+which passed whole. ``release_1.1`` is the ``make signoff --release`` of commit
+``fc28631`` on a clean checkout, which gave the same figures.

@@ -8,7 +8,13 @@ stay where they were. From the patched sources to the GDS the run takes about
 15 s on six cores. The figures below are from run ``record_1.1``, the
 ``make signoff --record`` of commit ``87e08cb``, in which all three sign-off
 configurations passed whole (``SIGNOFF PASS edh_top_mask: 30 passed``) and
-every project script passed on the ECO layout.
+every project script passed on the ECO layout. Run ``release_1.1``, the
+``make signoff --release`` of commit ``fc28631`` on a clean checkout, gave
+``SIGNOFF PASS`` for ``edh_slice`` (30 checks), ``edh_top`` (31) and
+``edh_top_mask`` (32), every project script passed and both releases' views
+passed their check, in 30 min 25 s on six cores. Its sign-off figures equal
+those below, it regenerated the deliverable table unchanged, and both
+manifests record a clean tree.
 
 The patched top synthesizes to 12,902 cells against 12,274. Comparing the fan-in
 cones of the two netlists register by register found 23 registers whose next
