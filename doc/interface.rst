@@ -494,6 +494,11 @@ the specification (Frame sequence and throughput, Frame start).
      - ``initial_step``
      - 256
      - Step of the frame, carried in the frame-start marker.
+   * - 6
+     - ``gate_guard``
+     - 0
+     - Gate guard (release 1.2). Bit 0 set closes ``shot_gate`` in the last
+       clk_qtr cycle of every shot period. Bits 11:1 are ignored.
    * - 8 to 11
      - ``mask0`` to ``mask3``
      - 0
@@ -501,6 +506,7 @@ the specification (Frame sequence and throughput, Frame start).
        bits 10:0 hold a global pixel.
 
 Release 1.0 has no mask registers and ignores writes to addresses 8 to 11.
+Releases 1.0 and 1.1 ignore writes to address 6.
 
 Hot-pixel mask
 --------------
@@ -525,6 +531,47 @@ working copy, so no pixel is masked until a write has been loaded by a frame
 start. ``rst_pt_n`` does not touch them.
 
 
+Gate guard
+----------
+
+``gate_guard`` joins the working copy like the other registers, so a write
+that lane 0 takes at or before edge Q applies to the frame that starts at Q,
+and one taken after Q applies to the next frame. Only bit 0 is stored, so a
+value of 0x002 clears the guard and 0xFFF sets it.
+
+With the frame's copy set, ``shot_gate`` is low in clk_qtr cycle
+n + ``shot_period`` - 1 after a ``shot_fire`` in cycle n, whatever
+``gate_delay`` and ``gate_length`` give. The following cases follow from
+that rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - ``shot_gate`` with the guard set
+   * - ``shot_period`` = 1
+     - Never high, since every cycle of the shot is its last. Without the
+       guard it is high in the fire cycle when ``gate_delay`` is 0.
+   * - ``shot_period`` = 0 (4096)
+     - Low in cycle n + 4095.
+   * - ``gate_delay`` + ``gate_length`` >= ``shot_period``
+     - The window, already cut at the end of the period, ends one cycle
+       earlier, after cycle n + ``shot_period`` - 2.
+   * - ``gate_delay`` >= ``shot_period`` - 1
+     - Never high.
+   * - fire held back by a full queue
+     - Low in the last cycle of each shot's own period, counted from its
+       own fire, and low while the sequencer waits.
+
+The gate still ends for the crossbar where it ended in release 1.1, so the
+gate-kind queue entry, the markers, all counts and ``shot_fire``,
+``shot_group`` and ``shot_frame`` keep their timing. With the bit clear every
+port behaves exactly as in release 1.1.
+
+Reset of the core domains (``rst_n``) clears ``gate_guard`` and its working
+copy. ``rst_pt_n`` does not touch them.
+
 Shot timing
 ===========
 
@@ -538,7 +585,9 @@ outstanding after reset.
 
 If ``shot_fire`` is high in clk_qtr cycle n, ``shot_gate`` is high from cycle
 n + ``gate_delay`` for ``gate_length`` cycles, but not in cycle
-n + ``shot_period`` or later. The next shot fires in cycle
+n + ``shot_period`` or later. From release 1.2 it is also low in cycle
+n + ``shot_period`` - 1 while the frame's ``gate_guard`` is set (Gate
+guard). The next shot fires in cycle
 n + ``shot_period``. A frame has ``shots_per_group`` x ``groups_per_frame``
 shots, and ``shot_group`` is high with the first ``shot_fire`` of each group.
 After the frame's last gate window the sequencer waits for the frame's

@@ -488,14 +488,38 @@ which the sequencer starts the frame, the start runs as follows.
      - The next clk_qtr edge. ``shot_fire`` and ``shot_frame`` rise, and the
        sequencer counts the first shot with the new working copy.
 
-The mask entries of release 1.1 load into the working copy at the same
-edge Q+2, before the first photon of the frame can be taken.
+The mask entries of release 1.1 and the gate guard of release 1.2 load into
+the working copy at the same edge Q+2, before the first photon of the frame
+can be taken.
 
 The sequencer reads the working copy over the synchronous clk_core to clk_qtr
 crossing. The copy settles at Q+2, two clk_core periods before the first edge
 that uses it. A configuration word that lane 0 takes at edge Q or earlier is
 in its register by Q+1 and applies to the frame. One taken after Q applies to
 the next frame, whatever the setting.
+
+Gate guard
+----------
+
+Some laser drivers need the TDC gate closed for one clk_qtr cycle before the
+next fire. Release 1.2 adds the configuration register ``gate_guard``
+(interface, Configuration registers). When the frame's working copy has it
+set, ``shot_gate`` is low in the last clk_qtr cycle of every shot period,
+cycle n + ``shot_period`` - 1 after a fire in cycle n. Every other cycle of
+``shot_gate``, and every other output, keeps its release 1.1 timing. The gate
+window still ends for the crossbar where it ended before, so the gate-kind
+queue entry, the markers and all counts are unchanged. A shot whose fire is
+held back by a full queue counts its period from its own fire, and the
+sequencer drives ``shot_gate`` low while it waits.
+
+The sequencer already compares its shot counter with the last cycle of the
+period to restart the count. The guard takes the same comparison, ANDed with
+the working copy's guard bit, and clears the next state of the ``shot_gate``
+register with it. The register (``gate_guard``) and its working copy
+(``guard_enable``) are clk_core registers of the configuration unit, and the
+working copy reaches the clk_qtr sequencer over the same synchronous crossing
+as the rest of the copy. The change is made in metal and vias only, on the
+spare cells of release 1.2 (Spare cells and metal-only changes).
 
 Throughput
 ----------
@@ -1084,6 +1108,135 @@ mean latency, so that balanced registers also mean balanced clock pins. The
 crossing match of 0.4 ns is then shared as 0.15 ns at the pins and 0.25 ns
 inside the slice. The insertion delay is estimated near 3 ns.
 
+
+Spare cells and metal-only changes
+==================================
+
+From release 1.2 both levels carry clusters of spare cells, so that a later
+logic change can be made in metal and vias only and reuse the base masks. The
+spares are added to the signed-off layouts (the release 1.0 slice and the
+release 1.1 top) on free sites in place of fill, with no other cell moved or
+resized. Their tie nets are the only new wiring of the base layers.
+
+Cluster contents
+----------------
+
+The mix follows the two netlists. About 70% of their logic cells are AOI and
+OAI gates, NAND2, inverters and XOR/XNOR, and every register is an
+``sg13g2_sdfrbpq_1`` scan flip-flop with an asynchronous reset. A typical
+small change (a register with a write decode, a working copy and a gating
+term) needs one or two flip-flops, a 2:1 mux and a few two-input gates. Each
+cluster has 19 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - Register of the design's own type, with scan and reset, so a new
+       register joins a chain and the core reset like any other.
+   * - ``sg13g2_nand2_1``
+     - 2
+     - Two-input logic.
+   * - ``sg13g2_nor2_1``
+     - 1
+     - Two-input logic.
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``
+     - 1 each
+     - Decode, enable and gating terms in one level.
+   * - ``sg13g2_xor2_1``
+     - 1
+     - Comparison and parity.
+   * - ``sg13g2_inv_1``
+     - 2
+     - Polarity.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Load enable of a new register.
+   * - ``sg13g2_buf_4``
+     - 1
+     - New clock leaf, or a buffer on a long net.
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - Base state of the cluster's inputs.
+   * - ``sg13g2_antennanp``
+     - 1
+     - Diode for a new net that breaks the antenna rule, since no diode can
+       be added once the base masks are made.
+
+The clock leaf is an ``sg13g2_buf_4``, not a ``buf_2``. In the mask ECO of
+release 1.1 a flop 290 um from an ``sg13g2_buf_2`` leaf saw 188 ps of clock
+slew at the typical corner, against the 150 ps limit. The ``buf_4`` reaches
+150 ps of rise transition at about 135 fF in the typical Liberty, which
+leaves about 110 fF of wire (some 650 um at the flow's clock estimate of
+0.145 fF/um) after eight flip-flop clock pins of 2.7 fF.
+
+Every tie net drives at most eight inputs, the library's fanout limit, so a
+cluster needs four ``sg13g2_tielo`` for its 32 inputs held low and one
+``sg13g2_tiehi`` for the two reset pins.
+
+Count and pitch
+---------------
+
+The spares come to about 1% of each level's placed cells: 7 clusters (133
+cells) in a slice of 12,831 placed cells, and 8 clusters (152 cells) at the
+top of 16,116. The pitch follows from the wire that a spare may add to a
+path. A net from the logic to a spare and back should stay under about
+300 um each way. At the slow corner an ``sg13g2_nand2_1`` driving 65 fF
+(about 300 um of wire and its load) takes 0.40 ns and gives a 0.42 ns
+transition, so a change of two or three spare levels costs about 1 ns of a
+clk_core path, and a ``buf_4`` leaf at that distance stays well inside the
+slew limit. With clusters on a grid of pitch P the farthest logic lies P/2
+away in each axis, so P is about 300 um. The slice's logic (the central
+region and the two port pockets) and the top's logic (the band along the
+spine between the slices) take seven and eight such squares.
+
+The clusters go where the logic is. Their centers are the k-means centers of
+the placed logic cells, and each cluster's cells are placed on the free
+sites nearest its center. Macros and their halos, placement blockages, the
+channels between macros, the top's pass-through fences and a 20 um band
+along each pin edge stay clear. The run record of the spares gives the
+centers as built and the largest distance from a logic cell to a cluster.
+
+Base state
+----------
+
+Every input of a spare gate is tied low. The spare flip-flops have D, scan
+input, scan enable and clock tied low and the reset tied high (inactive), so
+they hold whatever value they powered up with and never toggle. Outputs are
+left open and every spare and tie cell is ``dont_touch``. The spare
+flip-flops are not on the scan chains. The scan shift check accepts exactly
+these, by their instance prefix ``spare_`` and only in the base state, and a
+flip-flop off the chains that is not a spare still fails it.
+
+Instances are named ``spare_<cluster>_<kind>_<index>`` and their nets
+``spare_<cluster>_...``. The cost is given per level in the spares run
+record (area, slow-corner leakage, tie wiring). From the Liberty, one
+cluster takes 277.6 um2 and leaks 13.4 nW at the slow corner, so the slice's
+spares take 1,943 um2 and the top's 2,221 um2.
+
+Metal-only change
+-----------------
+
+A change is first made in the RTL and synthesized. The cone comparison of
+the two netlists gives the registers whose next state changes and the gates
+of their new cones. The new logic is mapped onto spare cell types and each
+gate onto the nearest unused spare of its type. The script then disconnects
+each used spare from its tie nets, connects it to the change's nets, and
+reroutes only the nets whose pins changed. A gate that the change leaves
+without a load stays in place, unconnected at its output. No cell is added,
+removed, moved or resized, and fill stays where it is.
+
+A new register uses a spare flip-flop. It is reset from the reset net of its
+neighbours, clocked from a branch of the same clock tree (through the spare
+``buf_4`` of its cluster as a new leaf where no leaf nearby has room within
+the fanout and slew limits), and stitched into the nearest top chain between
+two of its flip-flops. An antenna on a changed net is mended by routing on a
+higher layer or with the cluster's diode, never with a new cell.
 
 Planned and measured size
 =========================
