@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/top/top.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/guard/guard.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -144,7 +145,7 @@ check_outline_bad:
 # gate-level checks: scan shift, and the resets from an unknown state
 GATES ?= $(BUILD)/gates
 GATE_ODB ?= $(RESULTS)/6_final.odb
-SLICE_GATES ?= build/slice/gates/edh_slice.v
+SLICE_GATES ?= $(SLICE_BUILD)/gates/edh_slice.v
 GATE_NETLISTS_slice = $(GATES)/edh_slice.v
 GATE_NETLISTS_top = $(GATES)/edh_top.v $(SLICE_GATES)
 GATE_NETLISTS ?= $(GATE_NETLISTS_$(LEVEL))
@@ -179,8 +180,19 @@ four_state_bad:
 	  $(GATES)/four_state_bad/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
 	[ $$status -eq 1 ] || { echo "four_state_bad: exit $$status, 1 expected"; exit 1; }
 
-# release of the top that the project checks, flat timing and views judge
-ifeq ($(FLOW_LEVEL),eco)
+# release of the top that the project checks, flat timing and views judge,
+# and the slice that it holds
+SLICE_SIGNOFF = edh_slice
+SLICE_BUILD = build/slice
+ifeq ($(FLOW_LEVEL),guard)
+RELEASE = 1.2
+SIGNOFF_NAME = edh_top_guard
+TOP_SIGNOFF = edh_top_guard
+TOP_BUILD = build/guard
+RELEASE_BUILD = build/guard
+SLICE_SIGNOFF = edh_slice_spares
+SLICE_BUILD = build/spares_slice
+else ifeq ($(FLOW_LEVEL),eco)
 RELEASE = 1.1
 SIGNOFF_NAME = edh_top_mask
 TOP_SIGNOFF = edh_top_mask
@@ -198,7 +210,7 @@ endif
 # one session for each mode and corner, and the reports made from it
 FLAT_DIR ?= $(RELEASE_BUILD)/flat
 FLAT_TOP ?= $(SIGNOFF_RUNS)/$(TOP_SIGNOFF)
-FLAT_SLICE ?= $(SIGNOFF_RUNS)/edh_slice
+FLAT_SLICE ?= $(SIGNOFF_RUNS)/$(SLICE_SIGNOFF)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/layout/final.v
 FLAT_TOP_SPEF_DIR ?= $(FLAT_TOP)/parasitics
@@ -208,8 +220,8 @@ FLAT_CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
-# The committed table is that of the latest release, 1.1.
-DELIVERABLES ?= $(if $(filter 1.1,$(RELEASE)),runs/deliverables.rst,$(FLAT_DIR)/deliverables.rst)
+# The committed table is that of the latest release, 1.2.
+DELIVERABLES ?= $(if $(filter 1.2,$(RELEASE)),runs/deliverables.rst,$(FLAT_DIR)/deliverables.rst)
 
 .PHONY: flat_timing clock_report clock_report_bad deliverable_table
 
@@ -233,7 +245,7 @@ clock_report_bad:
 	[ $$status -eq 1 ] || { echo "clock_report_bad: exit $$status, 1 expected"; exit 1; }
 
 deliverable_table:
-	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES) $(if $(filter 1.1,$(RELEASE)),--release 1.1)
+	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES) $(if $(filter-out 1.0,$(RELEASE)),--release $(RELEASE))
 
 # antenna ratios of nets that cross a hardened block's edge, by a stricter
 # form of the kit's antenna deck that the script makes at run time
