@@ -301,6 +301,8 @@ ci_function:
 	signoff run signoff/edh_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
 	$(MAKE) LEVEL=eco eco_src
 	signoff run signoff/edh_top_mask.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/eco_function
+	$(MAKE) LEVEL=guard guard_src
+	signoff run signoff/edh_top_guard.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/guard_function
 
 # Both levels and the ECO of the top go through detailed routing. Sign-off's
 # routing and slack checks fail on a router violation or a negative slack that
@@ -317,6 +319,15 @@ ci_flow:
 	$(MAKE) LEVEL=eco eco_src eco_synth eco ECO_SPEF_DIR=$(CI_OUT)/top_layout/parasitics
 	signoff run signoff/edh_top_mask.toml --only routing,slack --out $(CI_OUT)/eco_layout
 	$(MAKE) LEVEL=eco equivalence
+	$(MAKE) LEVEL=spares_slice spares parasitics abstract
+	signoff run signoff/edh_slice_spares.toml --only routing,slack --out $(CI_OUT)/spares_slice_layout
+	$(MAKE) LEVEL=spares_slice equivalence
+	$(MAKE) LEVEL=spares_top spares
+	signoff run signoff/edh_top_spares.toml --only routing,slack --out $(CI_OUT)/spares_top_layout
+	$(MAKE) LEVEL=spares_top equivalence
+	$(MAKE) LEVEL=guard guard_src guard_synth guard GUARD_SPEF_DIR=$(CI_OUT)/spares_top_layout/parasitics
+	signoff run signoff/edh_top_guard.toml --only routing,slack --out $(CI_OUT)/guard_layout
+	$(MAKE) LEVEL=guard equivalence
 
 # every level from the RTL to GDS and the ECO of the top, each sign-off run
 # whole, and the project's own checks on the final netlists and layouts
@@ -343,6 +354,17 @@ signoff:
 	$(MAKE) -k LEVEL=eco equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict || echo "edh_top_mask project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.1" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco handoff || echo "hand-off views of release 1.1" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=spares_slice spares parasitics abstract
+	signoff run signoff/edh_slice_spares.toml $(SIGNOFF_FLAGS) || echo "edh_slice_spares sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=spares_slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice_spares project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=spares_top spares
+	signoff run signoff/edh_top_spares.toml $(SIGNOFF_FLAGS) || echo "edh_top_spares sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=spares_top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top_spares project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=guard guard_src guard_synth guard
+	signoff run signoff/edh_top_guard.toml $(SIGNOFF_FLAGS) || echo "edh_top_guard sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=guard equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict || echo "edh_top_guard project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=guard flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.2" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=guard handoff || echo "hand-off views of release 1.2" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 clean:
