@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 """Write a copy of a netlist with one scan chain broken at its middle flop.
 
-usage: break_chain.py --level slice|top --fault cut|swap|enable|plain --out BROKEN NETLIST [NETLIST ...]
+usage: break_chain.py --level slice|top --fault cut|swap|enable|plain [--spare PREFIX=REASON ...]
+                      --out BROKEN NETLIST [NETLIST ...]
 
 The first netlist is the one copied, the others are read as scan_shift.py reads them.
   cut     the middle flop's scan data pin is tied low, so the chain stops in front of it
   swap    the middle flops of two neighbouring chains exchange their scan data nets
   enable  the middle flop's scan enable is tied low, so it captures its functional input
           while the others shift; only the simulation can see this one
-  plain   a flip-flop without scan is added beside the middle flop, on its clock, off every chain"""
+  plain   a flip-flop without scan is added beside the middle flop, on its clock, off every chain
+
+--spare takes the rules that scan_shift.py is given, so that a netlist with spare flops
+reads as sound before it is broken."""
 
 import argparse
 import sys
@@ -26,12 +30,14 @@ def main():
     parser.add_argument("--level", choices=sorted(DEFAULT_CHAIN), required=True)
     parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain"), required=True)
     parser.add_argument("--chain", type=int, help="chain to break (3 at the slice, 18 at the top if not given)")
+    parser.add_argument("--spare", type=netlist.spare_rule, action="append", default=[], metavar="PREFIX=REASON")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("netlists", nargs="+", type=Path)
     arguments = parser.parse_args()
 
     library = netlist.read_library(netlist.cell_files() + sorted(netlist.SRAM_MODELS.glob("RM_IHPSG13_*_bist.v")))
-    modules, chains, problems = netlist.check_chains(arguments.level, arguments.netlists, library)
+    modules, chains, problems, accepted = netlist.check_chains(arguments.level, arguments.netlists, library,
+                                                               arguments.spare)
     if problems:
         raise netlist.NetlistError(f"the netlist is broken already: {problems[0]}")
     module = {"slice": "edh_slice", "top": "edh_top"}[arguments.level]

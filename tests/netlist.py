@@ -1,5 +1,6 @@
 """Structural Verilog netlists, the scan chains in them and the gate-level simulation set-up."""
 
+import argparse
 import os
 import re
 import subprocess
@@ -16,6 +17,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 LATCH = re.compile(r"^sg13g2_dl[lh]\w*$")
+TIE_LOW = "sg13g2_tielo"
 
 
 class NetlistError(Exception):
@@ -266,10 +268,11 @@ def sram_files(modules):
 
 
 class Connectivity:
-    """The loads of every net of one module."""
+    """The loads of every net of one module, and the cell pin that drives it."""
 
     def __init__(self, module, library):
         self.loads = {}
+        self.drivers = {}
         for port in module.ports:
             if module.directions.get(port) != "input":
                 for bit in module.bits(port):
@@ -285,6 +288,8 @@ class Connectivity:
                 if direction is None:
                     raise NetlistError(f"{module.name}: {instance.cell} has no pin {pin} ({instance.name})")
                 if direction == "output":
+                    for net in nets:
+                        self.drivers[net] = (instance, pin)
                     continue
                 for index, net in enumerate(nets):
                     if not net.startswith("1'b"):
@@ -301,9 +306,57 @@ def plain_flops(module):
     return [instance.name for instance in module.instances if re.match(r"sg13g2_df", instance.cell)]
 
 
+def spare_rule(text):
+    """PREFIX=REASON of a --spare option."""
+    prefix, _, reason = text.partition("=")
+    if not prefix.strip() or not reason.strip():
+        raise argparse.ArgumentTypeError(f"'{text}' is not PREFIX=REASON")
+    return prefix.strip(), reason.strip()
+
+
+def base_state_fault(instance, library, nets):
+    """What keeps a spare flop out of its base state, or None: its clock and scan enable must come
+    from a tie-low cell and none of its outputs may have a load."""
+    for pin in ("CLK", "SCE"):
+        net = instance.net(pin)
+        driver = nets.drivers.get(net)
+        if driver is None:
+            return f"{pin} on {net or 'nothing'}, not a tie-low cell"
+        if driver[0].cell != TIE_LOW:
+            return f"{pin} on {net} from {driver[0].name} ({driver[0].cell})"
+    for pin, direction in library[instance.cell].items():
+        net = instance.net(pin) if direction == "output" else None
+        loads = nets.loads.get(net, []) if net else []
+        if loads:
+            return f"{pin} on {net} with {len(loads)} load" + ("" if len(loads) == 1 else "s")
+    return None
+
+
+def sort_spares(module, library, stray, spares):
+    """Splits the scan flops on no chain into the spares of each rule in their base state, the
+    spares out of it (name, fault) and the rest."""
+    accepted = {prefix: [] for prefix, _ in spares}
+    refused = []
+    others = []
+    nets = Connectivity(module, library) if spares and stray else None
+    named = {instance.name: instance for instance in module.instances}
+    for name in stray:
+        prefix = next((prefix for prefix, _ in spares if name.startswith(prefix)), None)
+        if prefix is None:
+            others.append(name)
+            continue
+        fault = base_state_fault(named[name], library, nets)
+        if fault:
+            refused.append((name, fault))
+        else:
+            accepted[prefix].append(name)
+    return accepted, refused, others
+
+
 class Chain:
     def __init__(self, index):
         self.index = index
+        self.sequence = []
         self.flops = []
         self.latches = []
         self.blocks = []
@@ -376,16 +429,19 @@ def trace_chains(module, library, scan_in="scan_in", scan_out="scan_out", blocks
                 if id(item) in on_chain:
                     raise ChainError(f"flop {item.name} lies on two chains")
                 on_chain.add(id(item))
+                chain.sequence.append(("flop", item.name))
                 chain.flops.append(item.name)
                 chain.length += 1
                 outputs = [("Q", False), ("Q_N", True)]
                 nets_ahead = [(item.net(pin), inverted != flip) for pin, flip in outputs if pin in item.pins]
             elif kind == "latch":
+                chain.sequence.append(("latch", item.name))
                 chain.latches.append(item.name)
                 nets_ahead = [(item.net("Q"), inverted)]
             else:
                 instance, bit = item
                 inner = blocks[instance.cell][bit]
+                chain.sequence.append(("block", instance.name))
                 chain.blocks.append((instance.name, bit, inner.length))
                 chain.length += inner.length
                 chain.latches += [f"{instance.name}/{name}" for name in inner.latches]
@@ -416,9 +472,12 @@ def describe_sink(sink):
     return f"{kind} {item.name}"
 
 
-def check_chains(level, netlists, library):
-    """Trace the chains of the level; returns (chains, problems)."""
+def check_chains(level, netlists, library, spares=()):
+    """Trace the chains of the level; returns (modules, chains, problems, accepted). spares holds
+    (prefix, reason) rules for flops that may stay off the chains in their base state, and
+    accepted has (module, prefix, reason, flops) for each rule and module."""
     problems = []
+    accepted = []
     blocks = {}
     modules = {}
     for path in netlists:
@@ -433,18 +492,10 @@ def check_chains(level, netlists, library):
         slice_module = modules["edh_slice"]
         library["edh_slice"] = {port: slice_module.directions[port] for port in slice_module.ports}
         slice_chains, stray = trace_chains(slice_module, library)
-        if stray:
-            problems.append(f"edh_slice: {len(stray)} scan flops on no chain, first {stray[0]}")
-        plain = plain_flops(slice_module)
-        if plain:
-            problems.append(f"edh_slice: {len(plain)} flip-flops without scan, first {plain[0]}")
+        problems += off_chain_problems(slice_module, library, stray, spares, accepted)
         blocks["edh_slice"] = {chain.index: chain for chain in slice_chains}
     chains, stray = trace_chains(modules[top_name], library, blocks=blocks)
-    if stray:
-        problems.append(f"{top_name}: {len(stray)} scan flops on no chain, first {stray[0]}")
-    plain = plain_flops(modules[top_name])
-    if plain:
-        problems.append(f"{top_name}: {len(plain)} flip-flops without scan, first {plain[0]}")
+    problems += off_chain_problems(modules[top_name], library, stray, spares, accepted)
     expected = {"slice": 4, "top": 20}[level]
     if len(chains) != expected:
         problems.append(f"{len(chains)} chains, {expected} expected")
@@ -453,7 +504,23 @@ def check_chains(level, netlists, library):
             problems.append(f"chain {chain.index} ends at {chain.output}")
         if chain.length == 0:
             problems.append(f"chain {chain.index} holds no flop")
-    return modules, chains, problems
+    return modules, chains, problems, accepted
+
+
+def off_chain_problems(module, library, stray, spares, accepted):
+    spare_flops, refused, others = sort_spares(module, library, stray, spares)
+    accepted += [(module.name, prefix, reason, spare_flops[prefix]) for prefix, reason in spares]
+    problems = []
+    if others:
+        problems.append(f"{module.name}: {len(others)} scan flops on no chain, first {others[0]}")
+    if refused:
+        name, fault = refused[0]
+        problems.append(f"{module.name}: {len(refused)} spare flops on no chain out of their base state, "
+                        f"first {name} ({fault})")
+    plain = plain_flops(module)
+    if plain:
+        problems.append(f"{module.name}: {len(plain)} flip-flops without scan, first {plain[0]}")
+    return problems
 
 
 def register_delay_models(folder, delay):

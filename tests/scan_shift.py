@@ -2,8 +2,11 @@
 """Shift a random pattern through every scan chain of a gate-level netlist and check each bit
 that comes out.
 
-usage: scan_shift.py --level slice|top --out FOLDER NETLIST [NETLIST ...]
-The top needs the slice netlist beside its own, for the hardened slice instances."""
+usage: scan_shift.py --level slice|top [--spare PREFIX=REASON ...] --out FOLDER NETLIST [NETLIST ...]
+The top needs the slice netlist beside its own, for the hardened slice instances.
+
+A scan flop off the chains fails the check, unless a --spare rule names it by prefix and it is
+in its base state (clock and scan enable from a tie-low cell, no load on any output)."""
 
 import argparse
 import random
@@ -94,6 +97,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="folder for the bench, the run and its log")
     parser.add_argument("--cycles", type=int, help="shift cycles (twice the longest chain and 32 more if not given)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare", type=netlist.spare_rule, action="append", default=[], metavar="PREFIX=REASON",
+                        help="spare flops that may stay off the chains in their base state, and why")
     parser.add_argument("--register-delay", type=float, default=0.1,
                         help="output delay of the register models in ns, 0 for the kit's models as they are")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds the simulation may take")
@@ -107,7 +112,8 @@ def main():
     # chains from the netlist
     try:
         library = netlist.read_library(netlist.cell_files() + sorted(netlist.SRAM_MODELS.glob("RM_IHPSG13_*_bist.v")))
-        modules, chains, problems = netlist.check_chains(arguments.level, arguments.netlists, library)
+        modules, chains, problems, accepted = netlist.check_chains(arguments.level, arguments.netlists, library,
+                                                                   arguments.spare)
     except netlist.ChainError as error:
         print(f"scan_shift: FAIL: {error}")
         return 1
@@ -118,6 +124,8 @@ def main():
             notes.append("inverted")
         notes += [f"through {name}[{bit}]" for name, bit, _ in chain.blocks]
         print(f"scan_shift: chain {chain.index:2d} to {chain.output}: {', '.join(notes)}")
+    for module_name, prefix, reason, flops in accepted:
+        print(f"scan_shift: {module_name}: {len(flops)} spare flops {prefix}* off the chains accepted: {reason}")
     if problems:
         for problem in problems:
             print(f"scan_shift: FAIL: {problem}")
