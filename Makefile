@@ -158,15 +158,21 @@ gate_netlist:
 	printf 'read_db %s\nwrite_verilog %s\n' $(GATE_ODB) $(GATES)/$(DESIGN_NAME).v > $(GATES)/write_netlist.tcl
 	$(PIN_CPUS) $(OPENROAD_EXE) -exit -no_init $(GATES)/write_netlist.tcl > $(GATES)/write_netlist.log 2>&1
 
+# Spare flops that may stay off the chains in their base state, as PREFIX=REASON. Releases 1.0
+# and 1.1 have none, so it is empty unless a netlist with spare clusters is checked.
+SCAN_SPARES ?=
+SPARE_OPTION = $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)')
+SPARE_FAULTS = $(if $(SCAN_SPARES),bypass spare_clock)
+
 scan_shift:
-	$(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) --out $(GATES)/scan_shift $(GATE_NETLISTS)
+	$(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) $(SPARE_OPTION) --out $(GATES)/scan_shift $(GATE_NETLISTS)
 
 # each broken copy must fail the check itself (exit 1), not merely fail to run
 scan_shift_bad:
-	for fault in cut swap enable plain; do \
-	  $(GATE_CHECK) tests/break_chain.py --level $(LEVEL) --fault $$fault \
+	for fault in cut swap enable plain $(SPARE_FAULTS); do \
+	  $(GATE_CHECK) tests/break_chain.py --level $(LEVEL) $(SPARE_OPTION) --fault $$fault \
 	    --out $(GATES)/scan_shift_$$fault/netlist.v $(GATE_NETLISTS) || exit 1; \
-	  status=0; $(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) --out $(GATES)/scan_shift_$$fault \
+	  status=0; $(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) $(SPARE_OPTION) --out $(GATES)/scan_shift_$$fault \
 	    $(GATES)/scan_shift_$$fault/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "scan_shift_bad: $$fault gave exit $$status, 1 expected"; exit 1; }; \
 	done

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write a copy of a netlist with one scan chain broken at its middle flop.
 
-usage: break_chain.py --level slice|top --fault cut|swap|enable|plain [--spare PREFIX=REASON ...]
+usage: break_chain.py --level slice|top --fault FAULT [--spare PREFIX=REASON ...]
                       --out BROKEN NETLIST [NETLIST ...]
 
 The first netlist is the one copied, the others are read as scan_shift.py reads them.
@@ -10,6 +10,12 @@ The first netlist is the one copied, the others are read as scan_shift.py reads 
   enable  the middle flop's scan enable is tied low, so it captures its functional input
           while the others shift; only the simulation can see this one
   plain   a flip-flop without scan is added beside the middle flop, on its clock, off every chain
+  bypass  the middle flop is taken off its chain. Its successor gets its scan data net and its
+          SCD is tied low. Where a latch or block follows the middle flop, the next flop that
+          another flop follows is taken. The spare flops are left as they are.
+  spare_clock
+          the first spare flop in its base state gets the clock of the middle flop and stays
+          off every chain
 
 --spare takes the rules that scan_shift.py is given, so that a netlist with spare flops
 reads as sound before it is broken."""
@@ -28,7 +34,8 @@ DEFAULT_CHAIN = {"slice": 3, "top": 18}
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", choices=sorted(DEFAULT_CHAIN), required=True)
-    parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain"), required=True)
+    parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain", "bypass", "spare_clock"),
+                        required=True)
     parser.add_argument("--chain", type=int, help="chain to break (3 at the slice, 18 at the top if not given)")
     parser.add_argument("--spare", type=netlist.spare_rule, action="append", default=[], metavar="PREFIX=REASON")
     parser.add_argument("--out", type=Path, required=True)
@@ -60,6 +67,22 @@ def main():
         text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
         text = netlist.connect(text, target, "SCE", "broken_chain_low")
         change = f"{target}: SCE tied low"
+    elif arguments.fault == "bypass":
+        target, successor = bypassed(chains[index], target, [prefix for prefix, _ in arguments.spare])
+        start, end = netlist.pin_text(text, target, "SCD")
+        scan_data = text[start:end]
+        text = netlist.connect(text, successor, "SCD", scan_data)
+        text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
+        text = netlist.connect(text, target, "SCD", "broken_chain_low")
+        change = f"{target} off chain {index}: {successor} takes its SCD net {scan_data.strip()}, its SCD tied low"
+    elif arguments.fault == "spare_clock":
+        spares = [name for owner, _, _, flops in accepted if owner == module for name in flops]
+        if not spares:
+            raise netlist.NetlistError(f"no spare flop in its base state in {module}")
+        start, end = netlist.pin_text(text, target, "CLK")
+        clock = text[start:end]
+        text = netlist.connect(text, spares[0], "CLK", clock)
+        change = f"spare {spares[0]}: CLK on {clock.strip()}, the clock of {target}"
     elif arguments.fault == "plain":
         start, end = netlist.pin_text(text, target, "CLK")
         clock = text[start:end]
@@ -84,6 +107,19 @@ def main():
     arguments.out.write_text(text)
     print(f"break_chain: {change}, written to {arguments.out}")
     return 0
+
+
+def bypassed(chain, start, spare_prefixes):
+    """The first flop from start on that is no spare and is followed on the chain by another
+    flop, and that flop."""
+    order = chain.sequence
+    begin = order.index(("flop", start))
+    for position in range(begin, len(order) - 1):
+        kind, name = order[position]
+        if kind == "flop" and order[position + 1][0] == "flop" and \
+                not any(name.startswith(prefix) for prefix in spare_prefixes):
+            return name, order[position + 1][1]
+    raise netlist.NetlistError(f"chain {chain.index} has no flop after {start} that is followed by a flop")
 
 
 if __name__ == "__main__":
