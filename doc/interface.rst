@@ -541,8 +541,11 @@ value of 0x002 clears the guard and 0xFFF sets it.
 
 With the frame's copy set, ``shot_gate`` is low in clk_qtr cycle
 n + ``shot_period`` - 1 after a ``shot_fire`` in cycle n, whatever
-``gate_delay`` and ``gate_length`` give. The following cases follow from
-that rule.
+``gate_delay`` and ``gate_length`` give. The sequencer ends a frame with
+its last gate window, so for the last shot of a frame the rule holds only
+while that window lasts. A frame that starts within the last shot's period
+fires and gates on its own timing. The following cases follow from the
+rule.
 
 .. list-table::
    :header-rows: 1
@@ -552,7 +555,8 @@ that rule.
      - ``shot_gate`` with the guard set
    * - ``shot_period`` = 1
      - Never high, since every cycle of the shot is its last. Without the
-       guard it is high in the fire cycle when ``gate_delay`` is 0.
+       guard it is high in the fire cycle when ``gate_delay`` is 0 and
+       ``gate_length`` is not 0.
    * - ``shot_period`` = 0 (4096)
      - Low in cycle n + 4095.
    * - ``gate_delay`` + ``gate_length`` >= ``shot_period``

@@ -505,7 +505,10 @@ Some laser drivers need the TDC gate closed for one clk_qtr cycle before the
 next fire. Release 1.2 adds the configuration register ``gate_guard``
 (interface, Configuration registers). When the frame's working copy has it
 set, ``shot_gate`` is low in the last clk_qtr cycle of every shot period,
-cycle n + ``shot_period`` - 1 after a fire in cycle n. Every other cycle of
+cycle n + ``shot_period`` - 1 after a fire in cycle n. The sequencer ends a frame
+with its last gate window, so the rule holds for the last shot of a frame
+only while that window lasts, and a frame that starts within the last
+shot's period fires and gates on its own timing. Every other cycle of
 ``shot_gate``, and every other output, keeps its release 1.1 timing. The gate
 window still ends for the crossbar where it ended before, so the gate-kind
 queue entry, the markers and all counts are unchanged. A shot whose fire is
@@ -1121,9 +1124,10 @@ resized. Their tie nets are the only new wiring of the base layers.
 Cluster contents
 ----------------
 
-The mix follows the two netlists. About 70% of their logic cells are AOI and
-OAI gates, NAND2, inverters and XOR/XNOR, and every register is an
-``sg13g2_sdfrbpq_1`` scan flip-flop with an asynchronous reset. A typical
+The mix follows the two netlists. About 85% of their logic cells are AOI and
+OAI gates, NAND2, inverters and XOR/XNOR (``a22oi`` alone is 30%), and every
+flip-flop is an ``sg13g2_sdfrbpq`` scan flip-flop with an asynchronous reset,
+almost all of drive 1. A typical
 small change (a register with a write decode, a working copy and a gating
 term) needs one or two flip-flops, a 2:1 mux and a few two-input gates. Each
 cluster has 19 cells.
@@ -1172,8 +1176,8 @@ The clock leaf is an ``sg13g2_buf_4``, not a ``buf_2``. In the mask ECO of
 release 1.1 a flop 290 um from an ``sg13g2_buf_2`` leaf saw 188 ps of clock
 slew at the typical corner, against the 150 ps limit. The ``buf_4`` reaches
 150 ps of rise transition at about 135 fF in the typical Liberty, which
-leaves about 110 fF of wire (some 650 um at the flow's clock estimate of
-0.145 fF/um) after eight flip-flop clock pins of 2.7 fF.
+leaves about 110 fF of wire (some 760 um at the flow's clock estimate of
+0.145 fF/um) after eight flip-flop clock pins of 2.9 fF.
 
 Every tie net drives at most eight inputs, the library's fanout limit, so a
 cluster needs four ``sg13g2_tielo`` for its 32 inputs held low and one
@@ -1183,17 +1187,21 @@ Count and pitch
 ---------------
 
 The spares come to about 1% of each level's placed cells: 7 clusters (133
-cells) in a slice of 12,831 placed cells, and 8 clusters (152 cells) at the
+cells) in a slice of 13,402 placed cells, and 8 clusters (152 cells) at the
 top of 16,116. The pitch follows from the wire that a spare may add to a
 path. A net from the logic to a spare and back should stay under about
 300 um each way. At the slow corner an ``sg13g2_nand2_1`` driving 65 fF
-(about 300 um of wire and its load) takes 0.40 ns and gives a 0.42 ns
-transition, so a change of two or three spare levels costs about 1 ns of a
-clk_core path, and a ``buf_4`` leaf at that distance stays well inside the
-slew limit. With clusters on a grid of pitch P the farthest logic lies P/2
+(about 300 um of wire and its load) takes 0.40 ns rising and 0.56 ns falling,
+with transitions of 0.42 and 0.60 ns, so a change of two or three spare
+levels costs about 1.5 ns of a clk_core path, and a ``buf_4`` leaf at that
+distance stays well inside the slew limit. With clusters on a grid of pitch P the farthest logic lies P/2
 away in each axis, so P is about 300 um. The slice's logic (the central
-region and the two port pockets) and the top's logic (the band along the
-spine between the slices) take seven and eight such squares.
+region, the port pocket and the opposite corner) and the top's logic (the
+band along the spine between the slices, about 2,420 by 380 um) would take
+eight and nine such squares. Seven and eight clusters keep the spares near
+1%, so the logic farthest from them, such as the S2 registers along the
+slice's SRAM pin edges, lies beyond 300 um. A change there takes longer
+wires or waits for the next mask set.
 
 The clusters go where the logic is. Their centers are the k-means centers of
 the placed logic cells, and each cluster's cells are placed on the free
@@ -1222,20 +1230,32 @@ spares take 1,943 um2 and the top's 2,221 um2.
 Metal-only change
 -----------------
 
-A change is first made in the RTL and synthesized. The cone comparison of
-the two netlists gives the registers whose next state changes and the gates
-of their new cones. The new logic is mapped onto spare cell types and each
-gate onto the nearest unused spare of its type. The script then disconnects
+A change is first made in the RTL and synthesized. Synthesis rebuilds most
+cones whenever the logic changes, so the patch is not the new netlist's cone
+of each changed register, which for the gate guard holds 106 gates. The
+patch script works on the routed netlist instead. A register input whose
+function changes, or whose cone reaches a new register, is rebuilt from the
+new netlist's cone, but the walk stops at every net whose function (on
+random patterns of the registers and ports, a third of them biased towards 0
+and a third towards 1 so that wide compares fire) and support equal those
+of a net of the routed netlist or its complement. The gates left are mapped
+onto spare cell types, and equivalence with the patched RTL proves the
+result. Each gate takes the nearest unused spare of its type, or of a type
+that gives its function with inputs joined (an ``a21oi`` as a NOR2, an
+``o21ai`` as a NAND2). The script then disconnects
 each used spare from its tie nets, connects it to the change's nets, and
 reroutes only the nets whose pins changed. A gate that the change leaves
 without a load stays in place, unconnected at its output. No cell is added,
 removed, moved or resized, and fill stays where it is.
 
-A new register uses a spare flip-flop. It is reset from the reset net of its
-neighbours, clocked from a branch of the same clock tree (through the spare
-``buf_4`` of its cluster as a new leaf where no leaf nearby has room within
-the fanout and slew limits), and stitched into the nearest top chain between
-two of its flip-flops. An antenna on a changed net is mended by routing on a
+A new register uses a spare flip-flop. It takes the reset and scan enable
+of the nearest present register with the same clock and reset, and is
+clocked from that register's leaf if the leaf has room within the fanout
+limit and 150 um. Otherwise a spare ``buf_4`` becomes a new leaf on the
+leaf's input net, which is allowed only where the leaf is a buffer, since
+an inverting leaf would clock the register on the other edge. The new
+registers enter the scan chain of that same register, just ahead of it, so
+the chain keeps its clock tree and needs no lockup latch. An antenna on a changed net is mended by routing on a
 higher layer or with the cluster's diode, never with a new cell.
 
 Planned and measured size

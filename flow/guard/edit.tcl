@@ -348,6 +348,9 @@ foreach register $guard_registers {
     guard_note "clock of [$inst getName]" "leaf [$leaf getName], [format %.1f [expr {[distance [center_of $leaf] [center_of $inst]] / 1000.0}]] um"
     continue
   }
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    error "guard: the leaf [$leaf getName] of [$partner getName] inverts, so a buffer on its input would clock on the other edge"
+  }
   set branch [[$leaf findITerm A] getNet]
   if {[loads $branch] >= $leaf_size} {
     error "guard: the branch net [$branch getName] of [$leaf getName] has no room for a new leaf"
