@@ -242,6 +242,75 @@ hang. The faults below are fixed in the documents.
      - low
      - Each sentence names the masked photons as an exception.
      - ``test=mask`` against the reference model, which drops them.
+   * - 19
+     - The plan mapped the new cones of the cone comparison onto spares. For
+       the gate guard these hold 128 gates, 54 of them of types no cluster
+       holds, against 88 logic spares at the top, and the routed top has no
+       single net of the period-end compare.
+     - high
+     - The patch is cut at every present net of equal function and support,
+       and gates take spares of an equivalent form. The guard needs 17
+       gates and two flip-flops.
+     - ``make LEVEL=guard guard`` (patch report) and ``make LEVEL=guard
+       equivalence`` on the guard top.
+   * - 20
+     - "Stitched into the nearest top chain" can put a clk_core register
+       between clk_qtr or clk_pt flip-flops, with no lockup latch.
+     - medium
+     - The new registers enter the chain of the present register whose clock
+       and reset they take, just ahead of it.
+     - ``make LEVEL=guard scan_shift`` on the guard top.
+   * - 21
+     - A spare ``buf_4`` on the input net of an inverting leaf (the slice's
+       ``inv_8`` leaves) clocks the new register on the falling edge.
+     - medium
+     - A new leaf may hang only below a buffer leaf, and the script stops
+       otherwise.
+     - Guard edit step, which fails on an inverting leaf; sign-off timing of
+       the guard top.
+   * - 22
+     - Seven and eight clusters do not keep every logic cell within the
+       300 um that the pitch derivation sets (k-means of the slice: 502 um
+       at most, for S2 registers along the SRAM pin edges).
+     - medium
+     - The specification says which logic lies beyond 300 um, and the run
+       record gives the distances as built.
+     - Spare insertion step, which reports the largest and mean distance.
+   * - 23
+     - ``shot_period`` 4096 and one shot a frame: the next frame can fire
+       before cycle n + 4095, and its gate is high there, against "low in
+       the last cycle of every shot period".
+     - low
+     - The rule holds for a frame's last shot only while its gate window
+       lasts.
+     - ``test=config +then=mask,guard``, the period of 4096.
+   * - 24
+     - With ``shot_period`` 1, ``gate_delay`` 0 and ``gate_length`` 0 the
+       gate stays low without the guard, against "high in the fire cycle".
+     - low
+     - The row names ``gate_length`` not 0.
+     - ``test=config +then=mask,guard``, shot monitor.
+   * - 25
+     - Figures of the spare plan: the slice's placed count, the wire that a
+       ``buf_4`` leaf can drive, the clock pin load, the falling delay of a
+       NAND2 and the share of the cell mix.
+     - low
+     - Recomputed from the Liberty and the release 1.0 layout.
+     - None beyond the documents.
+   * - 26
+     - The spares' outputs drive nothing, against the requirement that every
+       cell serves the function.
+     - low
+     - Spares serve later metal-only changes, which is the purpose of the
+       release. They are counted apart from the function's cells in the size
+       record.
+     - None; the size record counts them.
+
+Rows 19 to 26 come from a review of the spare plan and the gate guard with
+the requirements, the specification and the guard's RTL patch. It found no
+fault in the guarded cycle itself, a fire held back by a full queue, the
+period of 1, the queue entries, the bits of address 6, the reset values and
+the load at the frame start.
 
 The review found no fault in the load edges Q to Q+2, the frame end, the
 quiet count (masked photons still restart it), the end-of-gate barrier, the
