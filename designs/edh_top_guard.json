@@ -64,7 +64,7 @@
       "+test=timestamps",
       "+test=backpressure",
       "+test=slow_host",
-      "+test=config +then=mask",
+      "+test=config +then=mask,guard",
       "+test=reset_core",
       "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep",
