@@ -283,13 +283,15 @@ hang. The faults below are fixed in the documents.
      - low
      - The rule holds for a frame's last shot only while its gate window
        lasts.
-     - ``test=config +then=mask,guard``, the period of 4096.
+     - None. The guard run's frame of period 4096 ends with its window at
+       the end of the period (testbench README, Gate guard).
    * - 24
      - With ``shot_period`` 1, ``gate_delay`` 0 and ``gate_length`` 0 the
        gate stays low without the guard, against "high in the fire cycle".
      - low
      - The row names ``gate_length`` not 0.
-     - ``test=config +then=mask,guard``, shot monitor.
+     - None. The guard run's frames of period 1 have a ``gate_length`` of
+       3.
    * - 25
      - Figures of the spare plan: the slice's placed count, the wire that a
        ``buf_4`` leaf can drive, the clock pin load, the falling delay of a

@@ -568,6 +568,11 @@ rule.
      - Low in the last cycle of each shot's own period, counted from its
        own fire, and low while the sequencer waits.
 
+A window that the guard leaves with no high cycle still counts and ends,
+like one of ``gate_length`` 0, so the TDCs must still send its end-of-gate
+word. At a ``shot_period`` of 1 a shot fires in every cycle, so ``shot_fire``
+stays high for the whole frame, with or without the guard.
+
 The gate still ends for the crossbar where it ended in release 1.1, so the
 gate-kind queue entry, the markers, all counts and ``shot_fire``,
 ``shot_group`` and ``shot_frame`` keep their timing. With the bit clear every

@@ -272,7 +272,15 @@ proc rewire {inst pin net} {
   if {$iterm eq "NULL"} {
     error "guard: [$inst getName] has no pin $pin"
   }
-  $iterm disconnect
+  # the tie nets are dont_touch, so each is opened for the one pin that leaves it
+  set old [$iterm getNet]
+  if {$old ne "NULL" && [$old isDoNotTouch]} {
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch 1
+  } else {
+    $iterm disconnect
+  }
   $iterm connect $net
 }
 
