@@ -64,6 +64,12 @@ proc present_net {name} {
   return $net
 }
 
+proc loads {net} {
+  llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? 1 : [continue]}
+  }]
+}
+
 # where a present net is driven
 proc net_point {name} {
   set driver [driver_of [present_net $name]]
@@ -250,10 +256,16 @@ proc ref_net {ref point} {
     old {
       set best {}
       foreach name [lindex $ref 1] {
+        if {[loads [present_net $name]] >= $::env(CTS_CLUSTER_SIZE)} {
+          continue
+        }
         set cost [distance [net_point $name] $point]
         if {$best eq {} || $cost < [lindex $best 0]} {
           set best [list $cost $name]
         }
+      }
+      if {$best eq {}} {
+        error "guard: every net of [lindex $ref 1] has the library's fanout already"
       }
       return [present_net [lindex $best 1]]
     }
@@ -314,17 +326,12 @@ foreach sink $guard_sinks {
 }
 
 # Each new register takes the reset and scan enable of the nearest present
-# register of its clock and reset, and its clock from that register's leaf
+# register of its clock and reset whose nets have room below the fanout limit, and its clock from that register's leaf
 # if the leaf has room within the fanout limit and reach; otherwise a spare
 # sg13g2_buf_4 on the leaf's input net becomes a new leaf.
 set leaf_size $::env(CTS_CLUSTER_SIZE)
 set leaf_reach [expr {150 * [$block getDbUnitsPerMicron]}]
 
-proc loads {net} {
-  llength [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? 1 : [continue]}
-  }]
-}
 
 set partners {}
 foreach register $guard_registers {
@@ -335,13 +342,16 @@ foreach register $guard_registers {
     if {$other eq "NULL"} {
       continue
     }
+    if {[loads [[$other findITerm RESET_B] getNet]] >= $leaf_size || [loads [[$other findITerm SCE] getNet]] >= $leaf_size} {
+      continue
+    }
     set cost [distance [center_of $other] [center_of $inst]]
     if {$best eq {} || $cost < [lindex $best 0]} {
       set best [list $cost $other]
     }
   }
   if {$best eq {}} {
-    error "guard: no present register of the clock and reset of [dict get $register name]"
+    error "guard: no present register of the clock and reset of [dict get $register name] whose reset and scan enable nets have room"
   }
   set partner [lindex $best 1]
   dict set partners [dict get $register name] $partner
