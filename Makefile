@@ -21,6 +21,7 @@ include tools/tools.mk
 include flow/top/top.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/spares/spares.mk
 include flow/guard/guard.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -96,9 +97,10 @@ sram_trial:
 # views of the routed block for the level above, one corner a session, on the
 # parasitics that sign-off extracts
 SPEF_DIR ?= $(BUILD)/signoff_parasitics/parasitics
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 
 parasitics:
-	signoff run signoff/$(DESIGN_NAME).toml --only parasitics --out $(BUILD)/signoff_parasitics
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics
 
 abstract:
 	mkdir -p $(BUILD)/views
