@@ -15,6 +15,22 @@ edh_slice,setup_slack_ns,0.295404
 edh_slice,synth_cells,10408
 edh_slice,timed_endpoints,10674
 edh_slice,wire_length_um,703520
+edh_slice_spares,bench_drain_cycles,2048
+edh_slice_spares,bench_events_per_kcycle,1000
+edh_slice_spares,bench_extract_cycles,2086
+edh_slice_spares,cell_area_um2,260259
+edh_slice_spares,core_area_um2,1.04817e+06
+edh_slice_spares,die_area_um2,1.05108e+06
+edh_slice_spares,excepted_endpoints,248
+edh_slice_spares,exceptions,8
+edh_slice_spares,hold_slack_ns,0.07165
+edh_slice_spares,max_delays_ns,18
+edh_slice_spares,period_ns,8
+edh_slice_spares,power_mw,40.0582
+edh_slice_spares,setup_slack_ns,0.295432
+edh_slice_spares,synth_cells,10408
+edh_slice_spares,timed_endpoints,10674
+edh_slice_spares,wire_length_um,705016
 edh_top,bench_drain_cycles,2048
 edh_top,bench_events_per_kcycle,1000
 edh_top,bench_extract_cycles,2086
@@ -48,3 +64,19 @@ edh_top_mask,setup_slack_ns,0.166112
 edh_top_mask,synth_cells,12902
 edh_top_mask,timed_endpoints,11818
 edh_top_mask,wire_length_um,1.68983e+06
+edh_top_spares,bench_drain_cycles,2048
+edh_top_spares,bench_events_per_kcycle,1000
+edh_top_spares,bench_extract_cycles,2086
+edh_top_spares,cell_area_um2,274061
+edh_top_spares,core_area_um2,983641
+edh_top_spares,die_area_um2,5.38073e+06
+edh_top_spares,excepted_endpoints,1538
+edh_top_spares,exceptions,10
+edh_top_spares,hold_slack_ns,0.090714
+edh_top_spares,max_delays_ns,38
+edh_top_spares,period_ns,8
+edh_top_spares,power_mw,184.931
+edh_top_spares,setup_slack_ns,0.166112
+edh_top_spares,synth_cells,12902
+edh_top_spares,timed_endpoints,11818
+edh_top_spares,wire_length_um,1.69163e+06
