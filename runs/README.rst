@@ -39,6 +39,8 @@ record_1.1_try      GDS, sign-off  0.109        0.000     0.092     -          0
 eco_clock_leaves    GDS, checks    0.166        0.000     0.091     -          0     -         ``eco_mask.rst``
 record_1.1          GDS, sign-off  0.166        0.000     0.091     -          0     271,841   ``eco_mask.rst``
 release_1.1         GDS, sign-off  0.166        0.000     0.091     -          0     271,841   ``eco_mask.rst``
+spares_slice        GDS, sign-off  0.295        0.000     0.072     -          0     260,259   ``spares.rst``
+spares_top          GDS, sign-off  0.166        0.000     0.091     -          0     274,061   ``spares.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -57,3 +59,7 @@ commit ``68363d9``, in which the ECO failed sign-off's clock slew check, and
 own. ``record_1.1`` is the ``make signoff --record`` of commit ``87e08cb``,
 which passed whole. ``release_1.1`` is the ``make signoff --release`` of commit
 ``fc28631`` on a clean checkout, which gave the same figures.
+
+The spare rows are the base layers of release 1.2: seven clusters of spare
+cells placed on the release 1.0 slice and eight on the release 1.1 top, each
+signed off whole with ``--record``.
