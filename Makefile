@@ -192,6 +192,7 @@ four_state_bad:
 # and the slice that it holds
 SLICE_SIGNOFF = edh_slice
 SLICE_BUILD = build/slice
+SPARE_RULE = spare_=spare flip-flops of metal-only changes, in their base state
 ifeq ($(FLOW_LEVEL),guard)
 RELEASE = 1.2
 SIGNOFF_NAME = edh_top_guard
@@ -200,6 +201,25 @@ TOP_BUILD = build/guard
 RELEASE_BUILD = build/guard
 SLICE_SIGNOFF = edh_slice_spares
 SLICE_BUILD = build/spares_slice
+SCAN_SPARES = $(SPARE_RULE)
+else ifeq ($(FLOW_LEVEL),spares_top)
+RELEASE = 1.2
+SIGNOFF_NAME = edh_top_spares
+TOP_SIGNOFF = edh_top_spares
+TOP_BUILD = build/spares_top
+RELEASE_BUILD = build/spares_top
+SLICE_SIGNOFF = edh_slice_spares
+SLICE_BUILD = build/spares_slice
+SCAN_SPARES = $(SPARE_RULE)
+else ifeq ($(FLOW_LEVEL),spares_slice)
+RELEASE = 1.2
+SIGNOFF_NAME = edh_slice_spares
+TOP_SIGNOFF = edh_top_spares
+TOP_BUILD = build/spares_top
+RELEASE_BUILD = build/spares_slice
+SLICE_SIGNOFF = edh_slice_spares
+SLICE_BUILD = build/spares_slice
+SCAN_SPARES = $(SPARE_RULE)
 else ifeq ($(FLOW_LEVEL),eco)
 RELEASE = 1.1
 SIGNOFF_NAME = edh_top_mask

@@ -14,8 +14,8 @@ gds = "build/guard/results/ihp-sg13g2/edh_top/base/6_final.gds"
 [frozen]
 start = "build/spares_top/results/ihp-sg13g2/edh_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_*"]
-reason = "the gate guard's register and working copy are two spare flip-flops that join the clk_core tree, and a spare sg13g2_buf_4 may become their leaf where the nearest leaf has no room"
+except = ["spare_0_flop_1", "spare_2_flop_0"]
+reason = "the gate guard's register and its working copy are these two spare flip-flops, which now hang on present clk_core leaves with room, so the tree gains two sinks"
 
 # a metal-only change: no cell comes, goes, moves or changes size
 [[goal]]
