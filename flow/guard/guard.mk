@@ -78,4 +78,5 @@ $(GUARD_RESULTS)/6_final.gds: $(GUARD_RESULTS)/6_1_fill.odb
 
 guard_report:
 	cat $(addprefix $(GUARD_REPORTS)/,edit.txt route.txt) > $(GUARD_DIR)/guard_report.txt
+	python3 flow/guard/layer_report.py $(GUARD_START_DIR)/6_final.def $(GUARD_RESULTS)/6_final.def >> $(GUARD_DIR)/guard_report.txt
 	cat $(GUARD_DIR)/guard_report.txt
