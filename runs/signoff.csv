@@ -47,6 +47,22 @@ edh_top,setup_slack_ns,1.06128
 edh_top,synth_cells,12274
 edh_top,timed_endpoints,11242
 edh_top,wire_length_um,1.56141e+06
+edh_top_guard,bench_drain_cycles,2048
+edh_top_guard,bench_events_per_kcycle,1000
+edh_top_guard,bench_extract_cycles,2086
+edh_top_guard,cell_area_um2,274061
+edh_top_guard,core_area_um2,983641
+edh_top_guard,die_area_um2,5.38073e+06
+edh_top_guard,excepted_endpoints,1542
+edh_top_guard,exceptions,10
+edh_top_guard,hold_slack_ns,0.088543
+edh_top_guard,max_delays_ns,38
+edh_top_guard,period_ns,8
+edh_top_guard,power_mw,184.953
+edh_top_guard,setup_slack_ns,0.165527
+edh_top_guard,synth_cells,12954
+edh_top_guard,timed_endpoints,11830
+edh_top_guard,wire_length_um,1.69773e+06
 edh_top_mask,bench_drain_cycles,2048
 edh_top_mask,bench_events_per_kcycle,1000
 edh_top_mask,bench_extract_cycles,2086

@@ -26,8 +26,12 @@ guard_src:
 	rsync -r --checksum --delete $(GUARD_DIR)/src_new/ $(GUARD_SRC)/
 	rm -rf $(GUARD_DIR)/src_new
 
+# Synthesis reads the slice views that synthesized release 1.1, so that the
+# netlist differs from that of release 1.1 only where the RTL does. The
+# spare slice's Liberty differs in the last digits of its tables, and that
+# alone moved 17 cells.
 guard_synth: guard_src
-	$(MAKE) LEVEL=guard synth
+	$(MAKE) LEVEL=guard synth SLICE_VIEWS=build/slice/views
 
 guard: guard_synth
 	$(MAKE) LEVEL=guard $(GUARD_RESULTS)/6_final.gds
