@@ -48,3 +48,14 @@ The top of release 1.1, with the hot-pixel mask, synthesizes to 12,902
 standard cells and 2,359 registers, 628 cells more than release 1.0, of which
 the ECO places 768 in the release 1.0 layout, for 16,116 placed cells at the
 top and 69,724 in all (run ``record_1.1``, ``runs/eco_mask.rst``).
+
+Release 1.2 adds spare cells to both levels and counts them apart from the
+function's cells. The spare slice places 13,535 cells, 13,402 of the function
+and 133 spares (7 clusters of 19), and the spare top 16,268, 16,116 of the
+function and 152 spares (8 clusters), for 70,408 placed cells in all, of
+which 684 are spares (runs ``spares_slice`` and ``spares_top``,
+``runs/spares.rst``; sign-off's own count of added cells leaves out the open
+antenna diodes, 126 and 144). The top of release 1.2 synthesizes to 12,954
+standard cells and 2,361 registers, 52 cells more than release 1.1. The guard
+ECO adds none to the layout; it uses 17 spare gates and two spare flip-flops
+of the top (run ``record_1.2``, ``runs/eco_guard.rst``).

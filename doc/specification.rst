@@ -1199,13 +1199,18 @@ away in each axis, so P is about 300 um. The slice's logic (the central
 region, the port pocket and the opposite corner) and the top's logic (the
 band along the spine between the slices, about 2,420 by 380 um) would take
 eight and nine such squares. Seven and eight clusters keep the spares near
-1%, so the logic farthest from them, such as the S2 registers along the
-slice's SRAM pin edges, lies beyond 300 um. A change there takes longer
-wires or waits for the next mask set.
+1%. In the slice a search over the free windows that shortens the longest
+way from a logic cell to a cluster brings it to 301 um (mean 132 um). At the
+top the rows under the result banks are channels and the rows at the
+spine's ends lie in the pass-through fences, so every cluster sits in the
+middle of the spine, and the logic at its ends is up to 1,039 um from one
+(mean 214 um). A change there takes longer wires or waits for the next mask
+set.
 
-The clusters go where the logic is. Their centers are the k-means centers of
-the placed logic cells, and each cluster's cells are placed on the free
-sites nearest its center. Macros and their halos, placement blockages, the
+The clusters go where the logic is. Their centers start from the k-means
+centers of the placed logic cells, each on the nearest window of free sites
+with room for the whole cluster, and a local search then moves them to
+shorten the longest distance. Macros and their halos, placement blockages, the
 channels between macros, the top's pass-through fences and a 20 um band
 along each pin edge stay clear. The run record of the spares gives the
 centers as built and the largest distance from a logic cell to a cluster.

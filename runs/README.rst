@@ -41,6 +41,9 @@ record_1.1          GDS, sign-off  0.166        0.000     0.091     -          0
 release_1.1         GDS, sign-off  0.166        0.000     0.091     -          0     271,841   ``eco_mask.rst``
 spares_slice        GDS, sign-off  0.295        0.000     0.072     -          0     260,259   ``spares.rst``
 spares_top          GDS, sign-off  0.166        0.000     0.091     -          0     274,061   ``spares.rst``
+guard_1             GDS, sign-off  -            -         -         -          -     274,061   ``eco_guard.rst``
+record_1.2          GDS, sign-off  0.166        0.000     0.089     -          0     274,061   ``eco_guard.rst``
+release_1.2         GDS, sign-off  0.166        0.000     0.089     -          0     274,061   ``eco_guard.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -63,3 +66,13 @@ which passed whole. ``release_1.1`` is the ``make signoff --release`` of commit
 The spare rows are the base layers of release 1.2: seven clusters of spare
 cells placed on the release 1.0 slice and eight on the release 1.1 top, each
 signed off whole with ``--record``.
+
+The guard rows are the top of release 1.2, the gate guard made in metal on
+the spare top. ``guard_1`` is its first whole sign-off, which failed the
+fanout limit on one scan-enable buffer and was stopped during its DRC, so its
+slack was not read into this table. ``record_1.2`` is the sign-off of the
+guard top with ``--record`` after that fix, together with the ``--record``
+runs of the two spare rows, whose figures the release run compares, and the
+flat timing from which the deliverable table of release 1.2 was generated.
+``release_1.2`` is the ``make signoff --release`` of commit ``5a26ccb`` on a
+clean checkout.
