@@ -17,7 +17,83 @@ run is named. The figures were read on run ``record`` of commit ``8efa869``,
 whose design files are the same, and the release run reproduced every
 sign-off figure, the flat timing and the deliverable table exactly.
 Positions are in um from the block's origin, its lower left corner. Times are
-in ns. The section Release 1.1 gives what differs in release 1.1.
+in ns. The sections Release 1.2 and Release 1.1 give what differs in those
+releases.
+
+
+Release 1.2
+===========
+
+Release 1.2 adds spare cells to the base layers of both levels and makes one
+change in metal and vias alone: the gate guard (specification, Gate guard).
+The configuration register ``gate_guard`` at address 6 (interface,
+Configuration registers) closes ``shot_gate`` in the last clk_qtr cycle of
+every shot period while its bit 0 is set. With the bit clear, the default
+after reset, every port behaves as in release 1.1, so a chip that never
+writes address 6 sees no change. Ports, pins, outline, supplies and the SDC
+files are those of release 1.1. The figures below are from run
+``record_1.2`` (``runs/eco_guard.rst``, ``runs/spares.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - pins (LEF shapes, layers, positions)
+     - as in section Pins
+     - unchanged
+   * - slice abstract (LEF)
+     - release 1.0
+     - byte for byte that of release 1.0
+   * - slice timing views
+     - release 1.0
+     - rewritten on the spare slice's extraction; the tables differ in
+       their last digits
+   * - spare cells
+     - none
+     - 7 clusters of 19 cells in each slice, 8 at the top, in the middle of
+       the spine; 17 gates and two flip-flops of the top are used by the
+       guard
+   * - top registers
+     - 2,359
+     - 2,361
+   * - placed cells, slice and top
+     - 13,402 and 16,116
+     - 13,535 and 16,268, spares included
+   * - chain 17
+     - 696 flip-flops
+     - 698 flip-flops, no lockup latch
+   * - setup, sign-off (slow)
+     - +0.166
+     - +0.166
+   * - hold, sign-off (fast)
+     - +0.091
+     - +0.089
+   * - clk_core to clk_qtr setup, flat (slow)
+     - 3.038
+     - 2.923
+   * - clk_core skew across the block, flat (slow)
+     - 0.473
+     - 0.474
+   * - power on the workload
+     - 184.93 mW
+     - 184.95 mW
+   * - static IR drop
+     - 0.163%
+     - 0.163%
+
+The two new registers hang on present clk_core leaves, so the tree and the
+mean clock arrival of the top's registers, the port reference of the SDCs,
+are those of release 1.1. ``make LEVEL=guard handoff`` builds the views of
+release 1.2 into ``build/guard/handoff/``, from the guard top's sign-off run
+and the spare slice's GDS, views and sign-off run, and holds them to each other
+as for the other releases. VIEW_SIZES
+
+The spares stay in their base state (inputs tied, outputs open, flip-flops
+off the chains with their clocks tied low) until a later change uses them.
+The tester sees no difference, since the spare flip-flops are on no chain.
 
 
 Release 1.1
