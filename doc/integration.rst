@@ -89,7 +89,11 @@ mean clock arrival of the top's registers, the port reference of the SDCs,
 are those of release 1.1. ``make LEVEL=guard handoff`` builds the views of
 release 1.2 into ``build/guard/handoff/``, from the guard top's sign-off run
 and the spare slice's GDS, views and sign-off run, and holds them to each other
-as for the other releases. VIEW_SIZES
+as for the other releases. The sizes of run ``release_1.2`` are: ``edh_top.gds`` 40,672,550
+bytes, ``edh_top.lef`` 275,962, ``edh_top_slow.lib``, ``_typ.lib`` and
+``_fast.lib`` 1,199,264, 1,211,065 and 1,228,026, ``edh_top_func.sdc``
+165,650 and ``edh_top_shift.sdc`` 165,373, ``edh_top.v`` 2,071,819 and each
+``edh_top_CORNER.spef`` about 20.2 MB.
 
 The spares stay in their base state (inputs tied, outputs open, flip-flops
 off the chains with their clocks tied low) until a later change uses them.

@@ -9,7 +9,11 @@ the GDS the run takes about 15 s on four or six cores, and the routed
 database is the same with either. The figures below are from run
 ``record_1.2``, the whole sign-off of the guard top with ``--record``
 (``SIGNOFF PASS edh_top_guard: 31 passed``), and the project checks on its
-layout in the same build. RELEASE_SENTENCE
+layout in the same build. Run ``release_1.2``, the
+``make signoff --release`` of commit ``5a26ccb`` on a clean checkout, gave
+``SIGNOFF PASS`` for all six configurations (``edh_top_guard``: 32 checks,
+its recorded figures among them), every project script passed and the views
+of releases 1.1 and 1.2 passed their check, in 84 minutes (84 min 20 s) on six cores.
 
 Patch
 -----
