@@ -1263,6 +1263,521 @@ registers enter the scan chain of that same register, just ahead of it, so
 the chain keeps its clock tree and needs no lockup latch. An antenna on a changed net is mended by routing on a
 higher layer or with the cluster's diode, never with a new cell.
 
+Clock gating and power
+======================
+
+Release 1.3 lowers the power of both levels with the function, ports, pins,
+outline and supplies of release 1.2. Registers that hold their value in most
+cycles are placed behind integrated clock gates, and each SRAM is enabled only
+in the cycles that need its word. The RTL of release 1.3 is that of release
+1.2 with one more patch. The figures of release 1.2 below come from
+sign-off's power check of that release (workload run, typical corner, the
+signed-off periods). The slice takes 40.06 mW and the top 184.95 mW, of which
+160.2 mW are the four slices.
+
+Every gate is an ``edh_clock_gate`` instance, which holds one
+``sg13g2_slgcp_1``, placed in the module of its registers. Its test enable is
+``scan_en``, so shift clocks every register, and no logic is placed on a clock
+net. The gate's latch is transparent while the clock is low, so an enable
+formed in cycle n lets through the edge that ends cycle n, at which the
+registers loaded under the same condition in release 1.2.
+
+Slice
+-----
+
+Release 1.3 lowers the slice's power in two ways. Registers that load in few
+cycles are placed behind integrated clock gates, and each SRAM is read and
+written only when the event needs it. The ports and the cycle behaviour at the
+ports are those of release 1.2.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is an ``edh_clock_gate`` instance (``sg13g2_slgcp_1``), with
+``scan_en`` as its test enable so that shift clocks every register. No logic
+is placed on a clock net. The gate's latch is transparent while the clock is
+low, so each enable must settle before the rising edge that it lets through.
+An enable is high in the cycle before the edge at which its registers load.
+Registers are grouped by their load condition, one gate to a stage, a queue
+entry or a divider stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 32 8 30
+
+   * - Unit
+     - Gate
+     - Registers
+     - Flops
+     - Enable
+   * - event pipeline
+     - ``u_gate_s0``
+     - ``s0_data``
+     - 24
+     - ``ev_valid && ev_ready``
+   * -
+     - ``u_gate_s1``
+     - ``s1_pixel``, ``s1_timestamp``
+     - 21
+     - ``extract_read || s0_valid``
+   * -
+     - ``u_gate_access``
+     - ``access_pixel``, ``access_timestamp``
+     - 21
+     - ``s1_read || s1_start``
+   * -
+     - ``u_gate_s2``
+     - ``s2_pixel``, ``s2_timestamp``
+     - 21
+     - ``access_read || access_start``
+   * -
+     - ``u_gate_s3``
+     - ``s3_word``, ``s3_total``, ``s3_pixel``, ``s3_timestamp`` and both
+       thresholds
+     - 184
+     - ``s2_read || s2_start``
+   * -
+     - ``u_gate_s5``
+     - ``s5_word``, ``s5_total``, ``s5_pixel``, ``s5_parts``
+     - 149
+     - ``s3_photon``
+   * -
+     - ``u_gate_history1``
+     - write history 1 (word, total, pixel)
+     - 145
+     - ``s5_write``
+   * -
+     - ``u_gate_history2``
+     - write history 2 (word, total, pixel)
+     - 145
+     - ``history1_valid``
+   * -
+     - ``u_gate_step``
+     - ``step``
+     - 12
+     - ``s3_group || s3_start``
+   * - initializer
+     - ``u_gate``
+     - ``started``, ``busy``, ``pixel``
+     - 11
+     - ``!started || busy``
+   * - peak extractor
+     - ``u_gate_address``
+     - ``address_1``, ``address_2``
+     - 18
+     - ``issue || issue_pipe[1]``
+   * -
+     - ``u_gate_x1``
+     - X1 widths, lower boundaries, counts and flags
+     - 230
+     - ``issue_pipe[4]``
+   * -
+     - ``u_gate_x2``
+     - ``x2_no_wider``
+     - 28
+     - ``x1_valid``
+   * -
+     - ``u_gate_x3``
+     - ``x3_first``, ``x3_second``
+     - 16
+     - ``x2_valid``
+   * -
+     - ``u_gate_first``
+     - first return (center, confidence, index, flags)
+     - 30
+     - ``quotient_valid && !quotient_tag[17]``
+   * - divider
+     - ``g_stage[s].u_gate``, 12
+     - remainder, shifter, divisor and tag of stage s+1
+     - 57 each
+     - ``valid[s]`` (``valid[0]`` is ``in_valid``)
+   * - result port
+     - ``g_entry[i].u_gate``, 8
+     - queue entry i
+     - 53 each
+     - ``push && write_pointer == i``
+   * -
+     - ``u_gate_hold``
+     - ``hold_data``, ``hold_pixel``, ``request``
+     - 72
+     - ``taken``
+   * -
+     - ``u_gate_output`` (clk_half)
+     - ``res_data``
+     - 62
+     - ``load``
+
+``access_read`` and ``s2_read`` are new flags that carry ``s1_read`` down to
+S2 and S3 beside the type flags. The 37 gates cover about 2,290 of the
+slice's 2,485 flops.
+
+The following registers stay on the free clock.
+
+* Every valid, type and bypass flag of S0 to S5, both history valid bits,
+  ``ev_ready``, the extractor's issue and X valid pipes, and the divider's
+  valid bits. They must load a zero in every cycle to drop a slot.
+* ``s2_word`` (128). It is the end of the SRAM read path, which has
+  0.57 ns left, and its leaf buffers are the reference to which the SRAM
+  clock pins are hung. A gate there would also take the SRAM clocks behind
+  it.
+* The extractor's ``active``, ``issued_all``, ``next_pixel``, ``gap`` and
+  ``outstanding``, and the result port's pointers, ``fill``, ``res_valid``
+  and ``acknowledge``. They count in most cycles of an extraction, and
+  ``outstanding`` and ``fill`` also count on ``taken`` after the extractor
+  is done.
+* Both reset synchronizers, whose release must not wait for any enable.
+
+Hazards
+~~~~~~~
+
+Each gated register holds a value that is read only in a cycle in which its
+stage is valid, so skipping a load in an invalid cycle changes no output. The
+enable of each gate is the OR of all load conditions of its registers. A
+register that loads on more than one condition (``s1_pixel`` from the
+extractor or the port, ``request`` and ``hold_pixel`` on ``taken``) has all of
+them in the enable.
+
+Registers with an asynchronous clear (``step``, the initializer, ``request``,
+``hold_pixel``) clear without a clock edge, so a closed gate does not delay a
+reset. After a release, the initializer's enable is ``!started``, which is
+high from the reset on, so its first edge passes. The pipeline's enables come
+from valid bits that are cleared by the reset, so its gates are closed after a
+release, which is correct because nothing is in flight. During shift
+``scan_en`` opens every gate. When ``scan_en`` falls, each gate's latch takes
+its functional enable in the first low phase of the clock, so capture sees
+the functional gating.
+
+The result port's output gate is clocked by clk_half, while ``request`` comes
+from clk_core. The path is timed like the 1.2 crossing into ``res_data``,
+against one clk_core period with the crossing's 0.63 ns uncertainty.
+
+Enable timing
+~~~~~~~~~~~~~
+
+Most enables are register outputs through one or two gates. The latest are
+``ev_valid && ev_ready`` (the port arrives 4.0 ns after the mean clock, so
+about 3 ns remain for the AND, the wire and the gate's setup at the slow
+corner), ``push && write_pointer == i`` and ``taken`` (a compare of the
+pointers and the clk_half toggle, about 1 ns of logic in 8 ns), and ``load``
+(``res_ready`` arrives 8 ns into the 16 ns clk_half period). Every gate's
+setup is checked as a clock gating check at the slow corner.
+
+SRAM access
+~~~~~~~~~~~
+
+With ``NUM_BINS`` = 8, SRAM 0 holds ``b[0]``, ``b[1]`` and the low 8 bits of
+``b[2]``, SRAM 1 the rest of ``b[2]``, ``b[3]``, ``b[4]`` and the low 4 bits
+of ``b[5]``, SRAM 2 the rest of ``b[5]``, ``b[6]``, ``c[0]``, ``c[1]`` and
+the low 2 bits of ``c[2]``, and SRAM 3 the rest of ``c[2]``, ``c[3]`` to
+``c[7]`` and ``halved``. The rules below are written per field and bit, so
+they hold for any ``NUM_BINS`` from 5 to 8.
+
+An event's write goes to SRAM m only if a field with bits in part m may
+change. Count ``c[k]`` changes when the photon hits bin k, every count and
+``halved`` when the bin saturates, and ``b[k]`` when the boundaries move and
+the photon hits bin k or k+1. The four part flags (``s5_parts``) are formed
+in S4 from the bin select, the mean test and the saturate signal, beside the
+boundary select, and loaded with the S5 word. The initializer and the
+extractor's write-back of the initial word write all four SRAMs.
+
+A skipped part is still correct in the SRAM. By induction on the writes, each
+SRAM part equals the part of the newest written word of its pixel. A younger
+event on the same pixel takes the older word from the pipeline, so a part
+that the younger event leaves alone equals the older word's part, which the
+older write has put into the SRAM, or left there unchanged, one or more edges
+earlier. Writes land in order, one per cycle, so the forwarding table and the
+write histories are unchanged.
+
+A photon's read is skipped when an older photon on the same pixel is one to
+four slots ahead, because the S3 select or the S4 bypass will then replace the
+whole word. In the S1 cycle of the younger event those older events sit in the
+access stage (distance 1), S2 (2), S3 (3) and S5 (4), so the read enable is
+``extract_read_s1 || s1_photon && !(match in access, S2, S3 or S5)``, four
+9-bit compares on registers. The undefined read at distance 4 therefore no
+longer occurs. The extractor's reads are never skipped.
+
+Savings
+~~~~~~~
+
+A flop takes about 5.1 uW from the clock alone (6.0 mW over 1,180 quiet
+flops), and data activity adds little, so a gated flop saves 5.1 uW times the
+fraction of edges at which its gate is closed. The measured fractions are
+given in the run record. Release 1.2 gives these figures in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Group
+     - 1.2
+     - Expected change
+   * - flip-flops
+     - 13.3
+     - extractor and divider, about 1,000 flops, 5.1 mW at a duty near 20%:
+       -4.1. Result port, 558 flops: -2.5. Pipeline, about 720 flops closed
+       in the extraction and idle share: -1.0. Gates: +0.4.
+   * - clock tree
+     - 4.6
+     - leaves behind closed gates, about 60% of the 3.4 mW of leaves: -2.0
+   * - SRAMs
+     - 20.9
+     - about half of the event writes skipped: -4 to -5
+   * - rest
+     - 1.2
+     - +0.1 for the enables and compares
+
+The expected total is about 40.1 - 14 = 26 mW, below the goal of 34.0 mW.
+The 37 gates cost about 37 x 25 = 925 um2, the part flags and the read
+compares about 80 cells, and the removed load muxes of X1, the first return
+and the result port give back about 600 cells.
+
+
+Top
+---
+
+Release 1.3 cuts the top's own power by gating the clock of registers that
+load rarely. Each gate is an ``edh_clock_gate`` (one ``sg13g2_slgcp_1``) in
+the module that holds its registers, with ``scan_en`` as its test enable, so
+that shift clocks every flip-flop. The enable is formed in cycle n, and the
+gate passes the edge that ends cycle n, which is exactly the edge at which the
+registers loaded under the same condition in release 1.2. No logic is placed
+on a clock net, and the divider's three gates are unchanged.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+Gates of registers with an asynchronous reset are also open while their
+domain's reset is asserted (``|| !rst_n`` below). Bench and gate-level runs
+are two-state, and they apply a clear that is low from time 0 only at a clock
+edge, so a register behind a closed gate would leave reset with a random
+value. In silicon the extra edges fall on registers held in reset.
+
+================ ============== ========================================= ====== ==========
+Unit             Registers      Enable (cycle n, edge n+1)                Gates  Flip-flops
+================ ============== ========================================= ====== ==========
+event FIFO       entry e        ``entry_write[e]``                        64     23 x 64
+lane input       ``head_data``  ``push``                                  4      21 x 4
+configuration    registers      ``config_write || !rst_n``                1      121
+configuration    working copy   ``frame_load || !rst_n``                  1      122
+shot sequencer   shot counters  ``fire || !rst_n``                        1      27
+shot sequencer   queue          ``start || push_pending || !rst_n``       1      11
+result collector bank count k   ``bank_write[k] || frame_complete ||      2      11 x 2
+                                !rst_n``
+result buffer    output entry   ``(advance && (spare_valid ||             1      65
+                                read_pending)) || !rst_n``
+result buffer    spare entry    ``(read_pending && (spare_valid ||        1      65
+                                !advance)) || !rst_n``
+================ ============== ========================================= ====== ==========
+
+The shot counters are ``shot_count``, ``group_count``, ``shot_kind`` and
+``frame_started_parity``, whose loads all imply ``fire``. The queue is
+``queue_kind`` and ``queue_write_pointer``. The output entry is ``host_data``
+and ``host_last``, and the spare entry ``spare_data`` and ``spare_last``. The
+granule of the FIFO is one entry, because each of its 16 entries is written at
+most once in several cycles. Inside a gated block no condition is left that
+the enable implies.
+
+Registers left ungated
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ============================================ ========================
+Unit                Registers                                    Reason
+=================== ============================================ ========================
+event FIFO          pointers, ``count``, ``frame_parity``        enabled 65% of edges,
+                                                                 ``pop`` is late
+lane input          ``head_kind``, ``ev_ready``                  load every cycle
+crossbar            queue head, ``frame_open``, read pointer,    14 flip-flops, most
+                    ``quiet_count``                              load every cycle
+shot sequencer      ``running``, ``shot_time``, outputs,         load every cycle or
+                    ``starting``, push stage                     through every shot
+result collector    ``turn``, ``frame_done_parity``              3 flip-flops
+result buffer       drain control, ``issue_pixel``               load every cycle, or
+                                                                 too few for a gate
+clock divider       ``div_count``, ``phase_qtr``                 count every cycle
+pass-through        three stages                                 a bus with no valid
+reset synchronizers both stages                                  must see every edge
+=================== ============================================ ========================
+
+Result SRAMs
+~~~~~~~~~~~~
+
+Bank k is enabled (``A_MEN``) only in a cycle that writes a result or reads a
+word for the drain, ``bank_write[k] || read_enable[k]``, with ``A_WEN`` equal
+to ``bank_write[k]``. A read is issued only when its word will find a free
+entry in the two-entry output buffer (occupancy below 2, or 2 with a pop in
+the same cycle), so each of the 2,048 words of a frame is read exactly once
+and no read is repeated after a stall of ``host_ready``. Release 1.2 already
+follows this rule, and release 1.3 keeps it. The SRAM clocks stay ungated.
+An edge with ``A_MEN`` low costs 0.44 pJ (``!A_MEN & !A_WEN & A_REN`` in the
+typical Liberty), 27 uW per bank at 62.5 MHz, which does not pay for a gate
+in front of the macro's clock pin and the hold margin that it would take.
+
+Late enables
+~~~~~~~~~~~~
+
+An enable must settle before its gate's clock rises, less the gate's setup
+(0.1 to 0.3 ns at the slow corner) and the setup uncertainty. The gate's
+clock arrives earlier than the leaves that it drives, which takes a little
+more from these paths.
+
+================== ================================== ======================
+Enable             Late input                         Budget before setup
+================== ================================== ======================
+``push``           ``ev_valid``, ``ev_data`` ports    8 - 3.5 - 0.24 = 4.26 ns
+``entry_write``    crossbar ranks and marker room     8 - 0.24 = 7.76 ns
+``fire``           ``queue_read_pointer`` (clk_core   8 - 0.96 = 7.04 ns
+                   to clk_qtr crossing)
+output, spare      ``host_ready`` port (6.9 ns)       16 - 6.9 - 0.48 = 8.62 ns
+``bank_write[k]``  slice ``res_valid`` (clk_half)     16 - 0.48 = 15.52 ns
+================== ================================== ======================
+
+Hazards
+~~~~~~~
+
+Reset release
+   Every gated register either has an asynchronous reset or holds data that
+   is not used before it is written (FIFO entries, ``head_data``,
+   ``spare_data``). The gates with a reset are open during reset and at the
+   release edge R, at which the registers still see the reset. From R+1 on
+   they are closed until their first load, and they hold their reset values.
+scan_en falling
+   The gate latches ``enable || scan_en`` while its clock is low. The capture
+   edge after ``scan_en`` falls uses the functional enable. In mode func
+   ``scan_en`` stays low.
+Load conditions
+   Each gated register has one load condition in release 1.2, and its enable
+   is that condition or its union over the group. A missed load shows as a
+   failed bench run, and a stuck-on enable is a mutant that sign-off proves
+   harmless.
+Working copy at Q+2
+   ``frame_load`` is ``place_start``, formed in the cycle before Q+2 from the
+   queue head registers loaded at Q+1 and the FIFO levels, so the copy loads
+   at Q+2 and at no other edge. A configuration word taken at Q is written at
+   Q+1 and is in the copy at Q+2.
+Mask and gate guard
+   ``mask0`` to ``mask3`` and ``gate_guard`` are configuration registers under
+   ``config_write``, and ``mask_enable``, ``mask_pixel`` and ``guard_enable``
+   belong to the working copy. The lanes and the sequencer read them without
+   a clock.
+FIFO read side
+   The head is read through the 16-way multiplexer from the entry outputs,
+   which a gate does not change. An entry is written at the end of its
+   enable's cycle and read from the next cycle on, and the ready rule keeps a
+   write away from an entry that still holds a word.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The workload run (16,945 clk_core edges, two frames) enables the gates as
+follows: a FIFO entry 688 times (4.1%), a lane head 11,016 (65%), the
+registers 17 and the working copy 14 (reset edges included), the shot
+counters 17 and the queue 19 of 4,233 clk_qtr edges, a bank count 2,052
+(24%), the output entry 4,098 (48%) and the spare entry 2 of 8,467 clk_half
+edges. Each bank takes 2,048 writes and 2,048 reads, the same as in release
+1.2. A scan flip-flop's clock costs 0.021 pJ a cycle with its data unchanged
+(2.64 uW at clk_core), a gate's 0.0145 pJ (1.81 uW). The release 1.2 power
+check gives 6.8 mW / 1,528 = 4.45 uW per FIFO flip-flop, the upper bound.
+
+================= ================================================= ============
+Group             Arithmetic                                        Saving
+================= ================================================= ============
+FIFO entries      1,472 x (2.64 to 4.45) uW x 0.959 - 64 x 1.81 uW  3.6 to 6.2 mW
+registers, copy   243 x (2.64 to 4.45) uW                           0.6 to 1.1 mW
+lane heads        84 x (2.64 to 4.45) uW x 0.35 - 4 x 1.81 uW       0.07 to 0.12 mW
+clk_half, clk_qtr 152 at clk_half, 38 at clk_qtr, each x (1 - f)    0.17 to 0.29 mW
+clock tree        4.4 mW x 0.5 to 0.7 (leaf share) x 0.80 (sinks    1.8 to 2.5 mW
+                  gated, weighted by clock rate and enable)
+SRAMs             access counts unchanged                           0
+================= ================================================= ============
+
+The total is 6.2 to 10.1 mW of the top's own 24.75 mW. The cost is 76 gates
+of 30.8 um2 (2,340 um2). Synthesis drops the hold multiplexer of each gated
+register but the configuration registers, which still select by address,
+about 1,870 ``sg13g2_mux2_1`` of 18.1 um2.
+
+
+Clock tree through the gates
+----------------------------
+
+The gates are placed by the placer beside the registers that they drive, and
+the tree builder treats each gate as a sink of its clock's tree and its output
+as the root of a subtree. The gated subtrees are balanced against the free
+branches by the tree builder, and the layout flow changes nothing else in the
+released tree scripts. The gate's own delay (about 0.2 ns at the typical
+corner) takes the place of one buffer level, so the insertion delay stays
+near release 1.2's 3.4 ns, well inside the 5.1 ns limit. Skew is held to 0.5 ns
+within a slice and 0.8 ns across the block, and the slice's
+clk_half tree is still matched to clk_core at the crossing registers after
+the tree is built, so the 0.4 ns match at each crossing is measured through
+the gates, by the same project scripts as before.
+
+A gate's clock pin lies upstream of its registers by the subtree's delay,
+about 0.3 to 0.8 ns, so the clock gating check takes that much from the
+enable's setup budget and adds it to its hold margin. Setup is checked at the
+slow corner and hold at the fast corner, as for every other register. The
+enables that come from a port (the slice's event register, the top's lane
+heads, the result stream and the host drain) are the latest. Their budgets are
+given per level above, and every one leaves more than 2.5 ns. A gate that
+drives ten registers or fewer still gets a tree buffer, because sign-off
+expects a built tree on every clock net.
+
+Spare cells designed in
+-----------------------
+
+Release 1.3 carries the cluster contents of release 1.2 (Spare cells and
+metal-only changes), placed with the design. The clusters are placed and fixed
+after the macros and the grid and before global placement, so the placer fills
+around them, and they are not added after routing. The pitch derivation of
+release 1.2 stands, so every logic cell at both levels should lie within about
+300 um of a cluster. At the top the rows under the result banks hold logic
+(2,414 cells in release 1.2) and get clusters shaped to their height. The
+pass-through's fences are the only region without a cluster, because they
+hold the three register stages of a bus that only the neighbouring block
+defines, with no logic to change.
+
+The base state is that of release 1.2. A spare flip-flop has D, scan input,
+scan enable and clock tied low and its reset tied high, and the scan shift
+check accepts a flip-flop off the chains only with all five of these pins in
+that state.
+
+Expected saving
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level and group
+     - Release 1.2 (mW)
+     - Expected change (mW)
+     - Cause
+   * - slice flip-flops
+     - 13.3
+     - -8.0
+     - extractor, divider and result port closed outside extraction
+   * - slice clock tree
+     - 4.6
+     - -2.0
+     - leaves behind closed gates
+   * - slice SRAMs
+     - 20.9
+     - -4 to -5
+     - writes only to the parts that change, no reads that forwarding
+       replaces
+   * - top flip-flops
+     - 11.7
+     - -4 to -7
+     - FIFO entries, configuration, working copy
+   * - top clock tree
+     - 4.4
+     - -1.7 to -2.4
+     - leaves behind closed gates
+
+The goals are 34.0 mW for the slice and 157.0 mW for the top, each 15% below
+release 1.2. The expected slice of about 26 mW gives the top about
+4 x 26 + 24.75 - 6 = 123 mW.
+
+
 Planned and measured size
 =========================
 
