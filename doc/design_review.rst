@@ -307,6 +307,65 @@ hang. The faults below are fixed in the documents.
        release. They are counted apart from the function's cells in the size
        record.
      - None; the size record counts them.
+   * - 27
+     - Gates in front of registers with an asynchronous clear (the slice's
+       initializer, ``step``, ``request``, ``hold_pixel``) and no reset term
+       in their enables. In a two-state run from a random start the
+       synchronized reset can begin low and never fall, so a register behind
+       a closed gate keeps its random value: a slice never finishes its
+       initialization, or every result carries a shifted pixel index.
+     - high
+     - The slice leaves these 33 flops on the free clock. The top's gates
+       over registers with a reset take ``|| !rst_n`` of their own domain,
+       so they are open during reset.
+     - ``test=reset_random`` (failed so with the slice's gates), 50
+       random-start runs of five tests
+   * - 28
+     - Both chain stitch scripts of release 1.0 take every scan flip-flop,
+       so a spare placed before global placement (clock tied low) stops
+       the stitch, and the top's clock walk knows only the divider's gates
+       and stops at the first new gate.
+     - medium
+     - The stitch of release 1.3 leaves the ``spare_`` flip-flops out and
+       walks through any clock gate to its divider gate.
+     - ``make LEVEL=power_slice place`` and ``make LEVEL=power_top place``;
+       ``scan_shift`` at both levels
+   * - 29
+     - Four gates whose enables come from another clock (the slice's
+       ``hold_data`` on ``taken``, ``res_data`` on ``load``, the sequencer's
+       counters on ``fire`` and its queue on ``start``). The crossing match
+       is measured between register clock pins, so a crossing that ends at a
+       gate's enable is not measured, and the gate's clock pin lies up to
+       0.8 ns ahead of its leaves.
+     - medium
+     - These registers stay on the free clock. Every enable is formed from
+       registers of the gate's own clock and from ports.
+     - ``clock_report`` of release 1.3
+   * - 30
+     - The saving per quiet flop was taken as 5.1 uW (the release 1.2 power
+       check's figure over the quiet flops, which includes their leaves),
+       while the Liberty gives about 2.7 uW, so the slice's expected figure
+       was optimistic and its goal rests on the SRAM saving.
+     - low
+     - One per-flop figure at both levels, the SRAM saving stated as needed
+       for the slice goal, measured figures in the power run record.
+     - Sign-off's power check of both levels
+   * - 31
+     - Figures of the plan: the flip-flop saving did not add up from its
+       items, the gate's area was 25 um2 instead of 30.8 um2, and one gate's
+       flop count was off by one.
+     - low
+     - Recomputed from the synthesized netlists and the Liberty.
+     - None beyond the documents.
+   * - 32
+     - With 8 clusters along the top's 2,420 um band, a cluster on the centre
+       line reaches about 110 um past each long edge, so corner cells lie at
+       least 341 um from a cluster, and k-means centres of placed logic do
+       not exist before global placement.
+     - low
+     - Nine clusters at the top, centres from the floorplan's logic regions,
+       and the distance measured on the final layout.
+     - ``power_spares`` at both levels
 
 Rows 19 to 26 come from a review of the spare plan and the gate guard with
 the requirements, the specification and the guard's RTL patch. It found no
@@ -319,3 +378,10 @@ quiet count (masked photons still restart it), the end-of-gate barrier, the
 lane ready rule and throughput, the result of a masked pixel, equal and
 disabled entries, pixels 0 and 2047, the address decode, either reset alone,
 scan and test mode, or the requirements' register set.
+
+Rows 27 to 32 come from a review of the clock gating and power plan of
+release 1.3 with the requirements, the specification and the release 1.2
+RTL. It found no missed load condition among the gated registers, and no
+fault in the SRAM part writes and read skips at forwarding distances 1 to 5,
+with markers, halving, a step of 0 or ``NUM_BINS`` from 5 to 8, or in the
+enable budgets.

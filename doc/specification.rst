@@ -1285,182 +1285,93 @@ registers loaded under the same condition in release 1.2.
 Slice
 -----
 
-Release 1.3 lowers the slice's power in two ways. Registers that load in few
-cycles are placed behind integrated clock gates, and each SRAM is read and
-written only when the event needs it. The ports and the cycle behaviour at the
-ports are those of release 1.2.
+Release 1.3 places the slice's rarely loaded registers behind integrated clock
+gates and reads and writes each SRAM only when an event needs it. The ports
+and their cycle behaviour are those of release 1.2.
 
 Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``edh_clock_gate`` instance (``sg13g2_slgcp_1``), with
-``scan_en`` as its test enable so that shift clocks every register. No logic
+``scan_en`` as its test enable, so that shift clocks every register. No logic
 is placed on a clock net. The gate's latch is transparent while the clock is
 low, so each enable must settle before the rising edge that it lets through.
-An enable is high in the cycle before the edge at which its registers load.
-Registers are grouped by their load condition, one gate to a stage, a queue
-entry or a divider stage.
+An enable is high in the cycle that ends with the edge at which its registers
+load. Registers are grouped by load condition, one gate to a pipeline stage, a
+divider stage or a queue entry. The slice has 33 gates over 2,116 of its
+2,485 flops. The open share is measured on ``u_slice0``
+over the whole workload run (16,945 clk_core edges).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 32 8 30
+===================== ===== ===== ======================================= ============================================
+Gate                  Flops  Open Enable                                  Registers
+===================== ===== ===== ======================================= ============================================
+``u_gate_s0``            24 65.0% ``ev_valid && ev_ready``                ``s0_data``
+``u_gate_s1``            21 71.0% ``extract_read || s0_valid``            S1 pixel and timestamp
+``u_gate_access``        21 71.0% ``s1_read || s1_start``                 access pixel and timestamp
+``u_gate_s2``            21 71.0% ``access_read || access_start``         S2 pixel and timestamp
+``u_gate_s3``           181 71.0% ``s2_read || s2_start``                 S3 word, total, pixel, timestamp, thresholds
+``u_gate_s5``           149 64.9% ``s3_photon``                           S5 word, total, pixel, ``s5_parts``
+``u_gate_history1``     142 64.9% ``s5_write``                            write history 1
+``u_gate_history2``     142 64.9% ``history1_valid``                      write history 2
+``u_gate_address``       18 12.1% ``issue || issue_pipe[1]``              ``address_1``, ``address_2``
+``u_gate_x1``           242  6.0% ``issue_pipe[4]``                       X1 widths, lower boundaries, counts, flags
+``u_gate_x2``            28  6.0% ``x1_valid``                            ``x2_no_wider``
+``u_gate_x3``            16  6.0% ``x2_valid``                            ``x3_first``, ``x3_second``
+``u_gate_first``         29  6.0% ``quotient_valid && !quotient_tag[17]`` first return
+``g_stage[s].u_gate``   658 12.1% ``valid[s]`` (``in_valid`` at s = 0)    divider stage s+1, 12 gates
+``g_entry[i].u_gate``   424  0.8% ``push && write_pointer == i``          result queue entry i, 8 gates
+===================== ===== ===== ======================================= ============================================
 
-   * - Unit
-     - Gate
-     - Registers
-     - Flops
-     - Enable
-   * - event pipeline
-     - ``u_gate_s0``
-     - ``s0_data``
-     - 24
-     - ``ev_valid && ev_ready``
-   * -
-     - ``u_gate_s1``
-     - ``s1_pixel``, ``s1_timestamp``
-     - 21
-     - ``extract_read || s0_valid``
-   * -
-     - ``u_gate_access``
-     - ``access_pixel``, ``access_timestamp``
-     - 21
-     - ``s1_read || s1_start``
-   * -
-     - ``u_gate_s2``
-     - ``s2_pixel``, ``s2_timestamp``
-     - 21
-     - ``access_read || access_start``
-   * -
-     - ``u_gate_s3``
-     - ``s3_word``, ``s3_total``, ``s3_pixel``, ``s3_timestamp`` and both
-       thresholds
-     - 184
-     - ``s2_read || s2_start``
-   * -
-     - ``u_gate_s5``
-     - ``s5_word``, ``s5_total``, ``s5_pixel``, ``s5_parts``
-     - 149
-     - ``s3_photon``
-   * -
-     - ``u_gate_history1``
-     - write history 1 (word, total, pixel)
-     - 145
-     - ``s5_write``
-   * -
-     - ``u_gate_history2``
-     - write history 2 (word, total, pixel)
-     - 145
-     - ``history1_valid``
-   * -
-     - ``u_gate_step``
-     - ``step``
-     - 12
-     - ``s3_group || s3_start``
-   * - initializer
-     - ``u_gate``
-     - ``started``, ``busy``, ``pixel``
-     - 11
-     - ``!started || busy``
-   * - peak extractor
-     - ``u_gate_address``
-     - ``address_1``, ``address_2``
-     - 18
-     - ``issue || issue_pipe[1]``
-   * -
-     - ``u_gate_x1``
-     - X1 widths, lower boundaries, counts and flags
-     - 230
-     - ``issue_pipe[4]``
-   * -
-     - ``u_gate_x2``
-     - ``x2_no_wider``
-     - 28
-     - ``x1_valid``
-   * -
-     - ``u_gate_x3``
-     - ``x3_first``, ``x3_second``
-     - 16
-     - ``x2_valid``
-   * -
-     - ``u_gate_first``
-     - first return (center, confidence, index, flags)
-     - 30
-     - ``quotient_valid && !quotient_tag[17]``
-   * - divider
-     - ``g_stage[s].u_gate``, 12
-     - remainder, shifter, divisor and tag of stage s+1
-     - 57 each
-     - ``valid[s]`` (``valid[0]`` is ``in_valid``)
-   * - result port
-     - ``g_entry[i].u_gate``, 8
-     - queue entry i
-     - 53 each
-     - ``push && write_pointer == i``
-   * -
-     - ``u_gate_hold``
-     - ``hold_data``, ``hold_pixel``, ``request``
-     - 72
-     - ``taken``
-   * -
-     - ``u_gate_output`` (clk_half)
-     - ``res_data``
-     - 62
-     - ``load``
+``access_read`` and ``s2_read`` are new flags that carry ``s1_read`` down the
+pipeline. A frame-start marker keeps its timestamp, which sets the step in S3.
+The pixel update is combinational and has no registers.
 
-``access_read`` and ``s2_read`` are new flags that carry ``s1_read`` down to
-S2 and S3 beside the type flags. The 37 gates cover about 2,290 of the
-slice's 2,485 flops.
+The remaining 369 flops stay on the free clock for these reasons.
 
-The following registers stay on the free clock.
-
-* Every valid, type and bypass flag of S0 to S5, both history valid bits,
-  ``ev_ready``, the extractor's issue and X valid pipes, and the divider's
-  valid bits. They must load a zero in every cycle to drop a slot.
-* ``s2_word`` (128). It is the end of the SRAM read path, which has
-  0.57 ns left, and its leaf buffers are the reference to which the SRAM
-  clock pins are hung. A gate there would also take the SRAM clocks behind
-  it.
+* Valid, type and bypass flags of S0 to S5, both history valid bits,
+  ``ev_ready``, the extractor's issue and X pipes and the divider's valid
+  bits must load a zero in every cycle to drop a slot.
+* ``s2_word`` (128) ends the SRAM read path, which has 0.57 ns left, and its
+  leaf buffers are the ones beside which the SRAM clock pins are hung, so a
+  gate there would take the SRAM clocks behind it.
 * The extractor's ``active``, ``issued_all``, ``next_pixel``, ``gap`` and
   ``outstanding``, and the result port's pointers, ``fill``, ``res_valid``
-  and ``acknowledge``. They count in most cycles of an extraction, and
-  ``outstanding`` and ``fill`` also count on ``taken`` after the extractor
-  is done.
-* Both reset synchronizers, whose release must not wait for any enable.
+  and ``acknowledge`` count in most cycles of an extraction, and
+  ``outstanding`` and ``fill`` also count on ``taken`` after the extractor is
+  done.
+* Registers with an asynchronous clear (``step``, the initializer,
+  ``request``, ``hold_pixel``, both reset synchronizers), 33 flops. In silicon
+  a closed gate does not stop the clear, but a simulation from a random start
+  can begin with the reset already low and then clears them only at a clock
+  edge. The bench's ``reset_random`` run failed so with them gated.
+* ``hold_data`` (62) and ``res_data`` (62). Their loads are decided across
+  the clk_core and clk_half crossing (``taken`` waits for ``acknowledge``,
+  ``load`` for ``request``). A gate there would time a crossing into a gate's
+  clock pin, which lies ahead of the registers' leaves, and the crossing
+  match is measured between registers only.
 
 Hazards
 ~~~~~~~
 
-Each gated register holds a value that is read only in a cycle in which its
-stage is valid, so skipping a load in an invalid cycle changes no output. The
-enable of each gate is the OR of all load conditions of its registers. A
-register that loads on more than one condition (``s1_pixel`` from the
-extractor or the port, ``request`` and ``hold_pixel`` on ``taken``) has all of
-them in the enable.
+Each gated register is read only when its stage or entry is valid, so a load
+skipped in an invalid cycle changes no output. Every enable is the OR of all
+load conditions of its registers (``s1_pixel`` loads from the extractor or
+from S0, and both are in its enable). X2 and X3 load in every cycle in release
+1.2 but only change when X1 does, which loads only at the edge that sets
+``x1_valid``. ``address_1`` also loads one cycle after the issue, which is
+harmless because it is not read again before the next issue.
 
-Registers with an asynchronous clear (``step``, the initializer, ``request``,
-``hold_pixel``) clear without a clock edge, so a closed gate does not delay a
-reset. After a release, the initializer's enable is ``!started``, which is
-high from the reset on, so its first edge passes. The pipeline's enables come
-from valid bits that are cleared by the reset, so its gates are closed after a
-release, which is correct because nothing is in flight. During shift
-``scan_en`` opens every gate. When ``scan_en`` falls, each gate's latch takes
-its functional enable in the first low phase of the clock, so capture sees
-the functional gating.
+After a reset release every pipeline and extractor gate is closed, because
+their enables are valid bits that the reset clears, and nothing is in flight.
+During shift ``scan_en`` opens every gate. When ``scan_en`` falls, each latch
+takes its functional enable in the next low phase, so capture sees the
+functional gating. Every enable is formed from registers on the gate's own
+clock and from ports, so no enable crosses between clocks.
 
-The result port's output gate is clocked by clk_half, while ``request`` comes
-from clk_core. The path is timed like the 1.2 crossing into ``res_data``,
-against one clk_core period with the crossing's 0.63 ns uncertainty.
-
-Enable timing
-~~~~~~~~~~~~~
-
-Most enables are register outputs through one or two gates. The latest are
-``ev_valid && ev_ready`` (the port arrives 4.0 ns after the mean clock, so
-about 3 ns remain for the AND, the wire and the gate's setup at the slow
-corner), ``push && write_pointer == i`` and ``taken`` (a compare of the
-pointers and the clk_half toggle, about 1 ns of logic in 8 ns), and ``load``
-(``res_ready`` arrives 8 ns into the 16 ns clk_half period). Every gate's
-setup is checked as a clock gating check at the slow corner.
+The latest enables are ``ev_valid && ev_ready`` (the port arrives 4.0 ns
+after the mean clock, which leaves about 3 ns for the AND, the wire and the
+gate's setup at the slow corner) and the result queue entries' write pointer
+compare. The others are register outputs through one or two gates.
 
 SRAM access
 ~~~~~~~~~~~
@@ -1469,67 +1380,61 @@ With ``NUM_BINS`` = 8, SRAM 0 holds ``b[0]``, ``b[1]`` and the low 8 bits of
 ``b[2]``, SRAM 1 the rest of ``b[2]``, ``b[3]``, ``b[4]`` and the low 4 bits
 of ``b[5]``, SRAM 2 the rest of ``b[5]``, ``b[6]``, ``c[0]``, ``c[1]`` and
 the low 2 bits of ``c[2]``, and SRAM 3 the rest of ``c[2]``, ``c[3]`` to
-``c[7]`` and ``halved``. The rules below are written per field and bit, so
-they hold for any ``NUM_BINS`` from 5 to 8.
+``c[7]`` and ``halved``. The rules are written per field and bit, so they hold
+for any ``NUM_BINS`` from 5 to 8. At 5 and 6 SRAM 3 holds no field and is
+never read or written by an event.
 
-An event's write goes to SRAM m only if a field with bits in part m may
-change. Count ``c[k]`` changes when the photon hits bin k, every count and
-``halved`` when the bin saturates, and ``b[k]`` when the boundaries move and
-the photon hits bin k or k+1. The four part flags (``s5_parts``) are formed
-in S4 from the bin select, the mean test and the saturate signal, beside the
-boundary select, and loaded with the S5 word. The initializer and the
+An event writes SRAM m only if a field with bits in part m may change. Count
+``c[k]`` changes when the photon hits bin k, every count and ``halved`` when
+the bin saturates, and ``b[k]`` when the boundaries move and the photon hits
+bin k or k+1. The four flags are formed in S4 from the bin select, the move
+and the saturate signal beside the boundary select, and loaded into
+``s5_parts`` with the word. A field that spans two SRAMs marks both, and a
+boundary that moves by 0 is still written. The initializer and the
 extractor's write-back of the initial word write all four SRAMs.
 
-A skipped part is still correct in the SRAM. By induction on the writes, each
-SRAM part equals the part of the newest written word of its pixel. A younger
-event on the same pixel takes the older word from the pipeline, so a part
-that the younger event leaves alone equals the older word's part, which the
-older write has put into the SRAM, or left there unchanged, one or more edges
-earlier. Writes land in order, one per cycle, so the forwarding table and the
-write histories are unchanged.
+A skipped part is still correct in its SRAM. Each SRAM part equals that part
+of the newest word written to its pixel. A younger event on the same pixel
+takes the older word from the pipeline, so a part that it leaves alone equals
+the older word's part, which the older write has put into the SRAM, or left
+there, one or more edges earlier. Writes land in order, one per cycle.
 
 A photon's read is skipped when an older photon on the same pixel is one to
-four slots ahead, because the S3 select or the S4 bypass will then replace the
-whole word. In the S1 cycle of the younger event those older events sit in the
-access stage (distance 1), S2 (2), S3 (3) and S5 (4), so the read enable is
-``extract_read_s1 || s1_photon && !(match in access, S2, S3 or S5)``, four
-9-bit compares on registers. The undefined read at distance 4 therefore no
-longer occurs. The extractor's reads are never skipped.
+four slots ahead, because the S4 bypass or the S3 select then replaces the
+whole word. In the younger event's S1 cycle those events sit in the access
+stage (distance 1), S2 (2), S3 (3) and S5 (4), and the read enable is
+``s1_read && !s1_forwarded`` with four 9-bit compares on registers. In S3 the
+same events are found in S3 (bypass), S5, write history 1 and 2, so the stale
+``s2_word`` is never selected. The undefined read at distance 4 no longer
+occurs. The extractor's reads are never skipped.
 
-Savings
-~~~~~~~
+Accesses of ``u_slice0`` over the workload run:
 
-A flop takes about 5.1 uW from the clock alone (6.0 mW over 1,180 quiet
-flops), and data activity adds little, so a gated flop saves 5.1 uW times the
-fraction of edges at which its gate is closed. The measured fractions are
-given in the run record. Release 1.2 gives these figures in mW.
+========= ====== ====== ====== ====== ================
+SRAM      Reads  Reads  Writes Writes Changed words
+          1.2    1.3    1.2    1.3    (lower bound)
+========= ====== ====== ====== ====== ================
+0         12,022  7,317 12,530  6,930  6,484
+1         12,022  7,317 12,530  8,541  6,793
+2         12,022  7,317 12,530  8,929  8,466
+3         12,022  7,317 12,530  9,837  8,081
+========= ====== ====== ====== ====== ================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 14 58
+The writes include 512 from the initializer and 1,024 extractor write-backs.
+Release 1.2 also met 928 read-write collisions per SRAM, 1.3 none. Flags from
+the bin select alone, without the move, would cost 1,508 more writes.
 
-   * - Group
-     - 1.2
-     - Expected change
-   * - flip-flops
-     - 13.3
-     - extractor and divider, about 1,000 flops, 5.1 mW at a duty near 20%:
-       -4.1. Result port, 558 flops: -2.5. Pipeline, about 720 flops closed
-       in the extraction and idle share: -1.0. Gates: +0.4.
-   * - clock tree
-     - 4.6
-     - leaves behind closed gates, about 60% of the 3.4 mW of leaves: -2.0
-   * - SRAMs
-     - 20.9
-     - about half of the event writes skipped: -4 to -5
-   * - rest
-     - 1.2
-     - +0.1 for the enables and compares
+Expected saving
+~~~~~~~~~~~~~~~
 
-The expected total is about 40.1 - 14 = 26 mW, below the goal of 34.0 mW.
-The 37 gates cost about 37 x 25 = 925 um2, the part flags and the read
-compares about 80 cells, and the removed load muxes of X1, the first return
-and the result port give back about 600 cells.
+A quiet ``sg13g2_sdfrbpq_1`` takes about 2.7 uW from its clock pin at
+125 MHz (typical Liberty), and the leaf buffers that drive it about 1.4 uW.
+Weighted by each gate's closed share, 1,500 flops lose their edges on average,
+which saves about 4 mW of flip-flops and 2 mW of tree. The SRAM accesses above
+save about 7 mW of the 20.9 mW, scaled from the Liberty energies to the
+measured release 1.2 figure. The slice is therefore expected near 27 mW, and
+without the SRAM saving it would miss the goal. The 33 gates take 1,018 um2,
+and the removed load multiplexers give back more.
 
 
 Top
@@ -1546,11 +1451,11 @@ on a clock net, and the divider's three gates are unchanged.
 Gated registers
 ~~~~~~~~~~~~~~~
 
-Gates of registers with an asynchronous reset are also open while their
-domain's reset is asserted (``|| !rst_n`` below). Bench and gate-level runs
-are two-state, and they apply a clear that is low from time 0 only at a clock
-edge, so a register behind a closed gate would leave reset with a random
-value. In silicon the extra edges fall on registers held in reset.
+A gate of registers with an asynchronous reset is also open while the
+synchronized reset of its domain is asserted (``|| !rst_n`` below). Two-state
+bench and gate-level runs apply a clear that is low from time 0 only at a
+clock edge, so a register behind a closed gate would leave reset with a
+random value. In silicon the extra edges fall on registers held in reset.
 
 ================ ============== ========================================= ====== ==========
 Unit             Registers      Enable (cycle n, edge n+1)                Gates  Flip-flops
@@ -1559,8 +1464,6 @@ event FIFO       entry e        ``entry_write[e]``                        64    
 lane input       ``head_data``  ``push``                                  4      21 x 4
 configuration    registers      ``config_write || !rst_n``                1      121
 configuration    working copy   ``frame_load || !rst_n``                  1      122
-shot sequencer   shot counters  ``fire || !rst_n``                        1      27
-shot sequencer   queue          ``start || push_pending || !rst_n``       1      11
 result collector bank count k   ``bank_write[k] || frame_complete ||      2      11 x 2
                                 !rst_n``
 result buffer    output entry   ``(advance && (spare_valid ||             1      65
@@ -1569,13 +1472,10 @@ result buffer    spare entry    ``(read_pending && (spare_valid ||        1     
                                 !advance)) || !rst_n``
 ================ ============== ========================================= ====== ==========
 
-The shot counters are ``shot_count``, ``group_count``, ``shot_kind`` and
-``frame_started_parity``, whose loads all imply ``fire``. The queue is
-``queue_kind`` and ``queue_write_pointer``. The output entry is ``host_data``
-and ``host_last``, and the spare entry ``spare_data`` and ``spare_last``. The
-granule of the FIFO is one entry, because each of its 16 entries is written at
-most once in several cycles. Inside a gated block no condition is left that
-the enable implies.
+The output entry ``host_data`` and ``host_last``, and
+the spare entry ``spare_data`` and ``spare_last``. The FIFO is gated by entry,
+because each entry is written at most once in several cycles. Inside a gated
+block no condition is left that the enable implies.
 
 Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1588,11 +1488,11 @@ event FIFO          pointers, ``count``, ``frame_parity``        enabled 65% of 
 lane input          ``head_kind``, ``ev_ready``                  load every cycle
 crossbar            queue head, ``frame_open``, read pointer,    14 flip-flops, most
                     ``quiet_count``                              load every cycle
-shot sequencer      ``running``, ``shot_time``, outputs,         load every cycle or
-                    ``starting``, push stage                     through every shot
+shot sequencer      every register                               enables would cross
+                                                                 from clk_core and
+                                                                 clk_half to clk_qtr
 result collector    ``turn``, ``frame_done_parity``              3 flip-flops
-result buffer       drain control, ``issue_pixel``               load every cycle, or
-                                                                 too few for a gate
+result buffer       drain control, ``issue_pixel``               few, busy in a drain
 clock divider       ``div_count``, ``phase_qtr``                 count every cycle
 pass-through        three stages                                 a bus with no valid
 reset synchronizers both stages                                  must see every edge
@@ -1602,31 +1502,29 @@ Result SRAMs
 ~~~~~~~~~~~~
 
 Bank k is enabled (``A_MEN``) only in a cycle that writes a result or reads a
-word for the drain, ``bank_write[k] || read_enable[k]``, with ``A_WEN`` equal
-to ``bank_write[k]``. A read is issued only when its word will find a free
-entry in the two-entry output buffer (occupancy below 2, or 2 with a pop in
-the same cycle), so each of the 2,048 words of a frame is read exactly once
-and no read is repeated after a stall of ``host_ready``. Release 1.2 already
-follows this rule, and release 1.3 keeps it. The SRAM clocks stay ungated.
-An edge with ``A_MEN`` low costs 0.44 pJ (``!A_MEN & !A_WEN & A_REN`` in the
-typical Liberty), 27 uW per bank at 62.5 MHz, which does not pay for a gate
-in front of the macro's clock pin and the hold margin that it would take.
+word for the drain, ``bank_write[k] || read_enable[k]``, and ``A_WEN`` is
+``bank_write[k]``. A read is issued only when its word will find a free entry
+in the two-entry output buffer (occupancy below 2, or 2 with a pop in the same
+cycle), so each word of a frame is read exactly once, also after a stall of
+``host_ready``. Release 1.2 already follows this rule, and release 1.3 keeps
+it. The SRAM clocks stay ungated. An edge with ``A_MEN`` low costs 0.44 pJ
+(``!A_MEN & !A_WEN & A_REN``, typical Liberty), 27 uW per bank, which does
+not pay for a gate at the macro's clock pin and the hold margin it takes.
 
 Late enables
 ~~~~~~~~~~~~
 
 An enable must settle before its gate's clock rises, less the gate's setup
 (0.1 to 0.3 ns at the slow corner) and the setup uncertainty. The gate's
-clock arrives earlier than the leaves that it drives, which takes a little
-more from these paths.
+clock is earlier than its leaves, which takes a little more. Synthesis with
+ideal clocks gives a worst enable slack of 2.22 ns (a FIFO entry, from a lane
+head) and 2.91 ns for ``push``.
 
 ================== ================================== ======================
 Enable             Late input                         Budget before setup
 ================== ================================== ======================
 ``push``           ``ev_valid``, ``ev_data`` ports    8 - 3.5 - 0.24 = 4.26 ns
 ``entry_write``    crossbar ranks and marker room     8 - 0.24 = 7.76 ns
-``fire``           ``queue_read_pointer`` (clk_core   8 - 0.96 = 7.04 ns
-                   to clk_qtr crossing)
 output, spare      ``host_ready`` port (6.9 ns)       16 - 6.9 - 0.48 = 8.62 ns
 ``bank_write[k]``  slice ``res_valid`` (clk_half)     16 - 0.48 = 15.52 ns
 ================== ================================== ======================
@@ -1639,61 +1537,43 @@ Reset release
    is not used before it is written (FIFO entries, ``head_data``,
    ``spare_data``). The gates with a reset are open during reset and at the
    release edge R, at which the registers still see the reset. From R+1 on
-   they are closed until their first load, and they hold their reset values.
+   they are closed until their first load and hold their reset values. The
+   enable takes the synchronized reset of its own domain, so in mode func
+   no raw reset reaches a gate.
 scan_en falling
-   The gate latches ``enable || scan_en`` while its clock is low. The capture
-   edge after ``scan_en`` falls uses the functional enable. In mode func
-   ``scan_en`` stays low.
+   The gate latches ``enable || scan_en`` while its clock is low, so the
+   capture edge after ``scan_en`` falls uses the functional enable.
 Load conditions
-   Each gated register has one load condition in release 1.2, and its enable
-   is that condition or its union over the group. A missed load shows as a
-   failed bench run, and a stuck-on enable is a mutant that sign-off proves
-   harmless.
+   Each gated register loaded under one condition in release 1.2, and its
+   enable is that condition or its union over the group, so no load is lost.
 Working copy at Q+2
    ``frame_load`` is ``place_start``, formed in the cycle before Q+2 from the
    queue head registers loaded at Q+1 and the FIFO levels, so the copy loads
    at Q+2 and at no other edge. A configuration word taken at Q is written at
    Q+1 and is in the copy at Q+2.
 Mask and gate guard
-   ``mask0`` to ``mask3`` and ``gate_guard`` are configuration registers under
-   ``config_write``, and ``mask_enable``, ``mask_pixel`` and ``guard_enable``
-   belong to the working copy. The lanes and the sequencer read them without
-   a clock.
+   ``mask0`` to ``mask3`` and ``gate_guard`` are configuration registers, and
+   ``mask_enable``, ``mask_pixel`` and ``guard_enable`` belong to the working
+   copy, so they load under the same gates and at the same edges.
 FIFO read side
-   The head is read through the 16-way multiplexer from the entry outputs,
-   which a gate does not change. An entry is written at the end of its
-   enable's cycle and read from the next cycle on, and the ready rule keeps a
-   write away from an entry that still holds a word.
+   The head is read from the entry outputs through the 16-way multiplexer,
+   and the pointers, count and frame-marker hold stay ungated, so reads are
+   as in release 1.2. The ready rule keeps a write away from a held entry.
 
 Expected saving
 ~~~~~~~~~~~~~~~
 
-The workload run (16,945 clk_core edges, two frames) enables the gates as
-follows: a FIFO entry 688 times (4.1%), a lane head 11,016 (65%), the
-registers 17 and the working copy 14 (reset edges included), the shot
-counters 17 and the queue 19 of 4,233 clk_qtr edges, a bank count 2,052
-(24%), the output entry 4,098 (48%) and the spare entry 2 of 8,467 clk_half
-edges. Each bank takes 2,048 writes and 2,048 reads, the same as in release
-1.2. A scan flip-flop's clock costs 0.021 pJ a cycle with its data unchanged
-(2.64 uW at clk_core), a gate's 0.0145 pJ (1.81 uW). The release 1.2 power
-check gives 6.8 mW / 1,528 = 4.45 uW per FIFO flip-flop, the upper bound.
-
-================= ================================================= ============
-Group             Arithmetic                                        Saving
-================= ================================================= ============
-FIFO entries      1,472 x (2.64 to 4.45) uW x 0.959 - 64 x 1.81 uW  3.6 to 6.2 mW
-registers, copy   243 x (2.64 to 4.45) uW                           0.6 to 1.1 mW
-lane heads        84 x (2.64 to 4.45) uW x 0.35 - 4 x 1.81 uW       0.07 to 0.12 mW
-clk_half, clk_qtr 152 at clk_half, 38 at clk_qtr, each x (1 - f)    0.17 to 0.29 mW
-clock tree        4.4 mW x 0.5 to 0.7 (leaf share) x 0.80 (sinks    1.8 to 2.5 mW
-                  gated, weighted by clock rate and enable)
-SRAMs             access counts unchanged                           0
-================= ================================================= ============
-
-The total is 6.2 to 10.1 mW of the top's own 24.75 mW. The cost is 76 gates
-of 30.8 um2 (2,340 um2). Synthesis drops the hold multiplexer of each gated
-register but the configuration registers, which still select by address,
-about 1,870 ``sg13g2_mux2_1`` of 18.1 um2.
+In the workload run (16,945 clk_core edges, two frames) a FIFO entry's gate
+passes 688 edges (4.1%), a lane head's 11,016 (65%), the registers' 17 and the
+working copy's 14 (reset included), a bank count's 2,052 of 8,467 clk_half
+edges (24%), the output entry's 4,098 (48%) and the spare entry's 2. Each bank
+takes 2,048 writes and 2,048 reads, as in release 1.2. A scan flip-flop's
+clock costs 0.021 pJ a cycle with its data unchanged (2.64 uW at clk_core) and
+a gate's 0.0145 pJ (1.81 uW), so the FIFO entries save about 1,472 x 2.64 uW x
+0.959 - 64 x 1.81 uW = 3.6 mW, the registers and working copy 0.6 mW, and the
+leaves behind closed gates about 1.8 mW of the 4.4 mW tree. The 74 new gates
+take 2,280 um2 (30.8 um2 each), and the gated registers lose their hold
+multiplexers.
 
 
 Clock tree through the gates
@@ -1740,42 +1620,15 @@ scan enable and clock tied low and its reset tied high, and the scan shift
 check accepts a flip-flop off the chains only with all five of these pins in
 that state.
 
-Expected saving
----------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Level and group
-     - Release 1.2 (mW)
-     - Expected change (mW)
-     - Cause
-   * - slice flip-flops
-     - 13.3
-     - -8.0
-     - extractor, divider and result port closed outside extraction
-   * - slice clock tree
-     - 4.6
-     - -2.0
-     - leaves behind closed gates
-   * - slice SRAMs
-     - 20.9
-     - -4 to -5
-     - writes only to the parts that change, no reads that forwarding
-       replaces
-   * - top flip-flops
-     - 11.7
-     - -4 to -7
-     - FIFO entries, configuration, working copy
-   * - top clock tree
-     - 4.4
-     - -1.7 to -2.4
-     - leaves behind closed gates
+Goals
+-----
 
 The goals are 34.0 mW for the slice and 157.0 mW for the top, each 15% below
-release 1.2. The expected slice of about 26 mW gives the top about
-4 x 26 + 24.75 - 6 = 123 mW.
+release 1.2. The top counts four slices at their own power, so with slices
+near 27 mW and about 6 mW less of its own logic it is expected near
+4 x 27 + 24.75 - 6 = 127 mW. The measured figures are in the power run
+record.
 
 
 Planned and measured size
