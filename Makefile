@@ -23,6 +23,7 @@ include flow/handoff.mk
 include flow/eco/eco.mk
 include flow/spares/spares.mk
 include flow/guard/guard.mk
+include flow/power/power.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -37,8 +38,10 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
 SYNTH_DIR ?= $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
+# A level on the settings of another (LEVEL overridden) names its own flow configuration.
+FLOW_CONFIG ?= flow/$(LEVEL)/config.mk
 FLOW = $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(THREADS) $(FLOW_ARGS)
 RESULTS = $(CURDIR)/$(BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -193,7 +196,25 @@ four_state_bad:
 SLICE_SIGNOFF = edh_slice
 SLICE_BUILD = build/slice
 SPARE_RULE = spare_=spare flip-flops of metal-only changes, in their base state
-ifeq ($(FLOW_LEVEL),guard)
+ifneq ($(filter power power_top,$(FLOW_LEVEL)),)
+RELEASE = 1.3
+SIGNOFF_NAME = edh_top_power
+TOP_SIGNOFF = edh_top_power
+TOP_BUILD = build/power_top
+RELEASE_BUILD = build/power_top
+SLICE_SIGNOFF = edh_slice_power
+SLICE_BUILD = build/power_slice
+SCAN_SPARES = $(SPARE_RULE)
+else ifeq ($(FLOW_LEVEL),power_slice)
+RELEASE = 1.3
+SIGNOFF_NAME = edh_slice_power
+TOP_SIGNOFF = edh_top_power
+TOP_BUILD = build/power_top
+RELEASE_BUILD = build/power_slice
+SLICE_SIGNOFF = edh_slice_power
+SLICE_BUILD = build/power_slice
+SCAN_SPARES = $(SPARE_RULE)
+else ifeq ($(FLOW_LEVEL),guard)
 RELEASE = 1.2
 SIGNOFF_NAME = edh_top_guard
 TOP_SIGNOFF = edh_top_guard

@@ -1,0 +1,51 @@
+# release 1.3: the sources of release 1.2 with the power patch, laid out again
+# at both levels with the spare clusters placed ahead of global placement
+POWER_DIR = build/power
+POWER_SRC = $(POWER_DIR)/src
+# patches in the order in which they apply
+POWER_PATCHES ?= eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch \
+  eco/guard_rtl.patch eco/guard_model.patch eco/guard_tb.patch eco/power_rtl.patch
+
+.PHONY: power_src power_pins power_spares power_spares_bad
+
+# Only files whose text changed are replaced, so that an unchanged patch does
+# not bring on a new synthesis.
+power_src:
+	rm -rf $(POWER_DIR)/src_new
+	mkdir -p $(POWER_DIR)/src_new $(POWER_SRC)
+	cp -r rtl model tb $(POWER_DIR)/src_new/
+	for patch in $(POWER_PATCHES); do \
+	  [ -f $$patch ] || { echo "power_src: no patch $$patch"; exit 1; }; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(POWER_DIR)/src_new < $$patch || { echo "power_src: $$patch does not apply"; exit 1; }; \
+	done
+	rsync -r --checksum --delete $(POWER_DIR)/src_new/ $(POWER_SRC)/
+	rm -rf $(POWER_DIR)/src_new
+
+ifdef POWER_SOURCES
+# A level of release 1.3 reads its sources from the patched copy, which is
+# made first whenever one of them is asked for.
+$(POWER_SOURCES)/%: | power_src
+	@test -f $@ || { echo "power_src: no $@ in the patched sources"; exit 1; }
+
+# pin places of the release 1.2 layout, which release 1.3 keeps
+power_pins:
+	mkdir -p $(BUILD)
+	$(PIN_CPUS) env PINS_DB=$(PINS_START)/6_final.odb PINS_FILE=$(CURDIR)/$(PIN_PLACES) \
+	  $(OPENROAD_EXE) -exit -no_init flow/power/write_pins.tcl > $(BUILD)/power_pins.log 2>&1 \
+	  || { tail -5 $(BUILD)/power_pins.log; exit 1; }
+	grep -c '^place_pin' $(PIN_PLACES)
+
+# the clusters, their ties and the distance from each logic cell to the
+# nearest one, on the final database
+SPARES_CHECK_DB ?= $(RESULTS)/6_final.odb
+
+power_spares:
+	$(PIN_CPUS) env SPARES_DB=$(SPARES_CHECK_DB) SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
+	  $(OPENROAD_EXE) -exit -no_init flow/power/spares_check.tcl > $(BUILD)/spares_check.log 2>&1; \
+	  status=$$?; grep '^spares' $(BUILD)/spares_check.log; exit $$status
+
+# the placed database, whose tie nets are not routed yet, must fail the check itself (exit 1)
+power_spares_bad:
+	status=0; $(MAKE) LEVEL=$(FLOW_LEVEL) power_spares SPARES_CHECK_DB=$(RESULTS)/3_place.odb || status=$$?; \
+	[ $$status -ne 0 ] || { echo "power_spares_bad: the check passed"; exit 1; }
+endif

@@ -1,0 +1,1 @@
+uplevel #0 {source flow/power/spares.tcl}

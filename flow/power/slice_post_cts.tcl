@@ -1,0 +1,2 @@
+source flow/slice/post_cts.tcl
+source flow/power/spare_flops.tcl

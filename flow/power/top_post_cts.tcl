@@ -1,0 +1,2 @@
+source flow/top/post_cts.tcl
+source flow/power/spare_flops.tcl
