@@ -1,0 +1,82 @@
+{
+  "top": "edh_slice",
+  "files": [
+    "build/power/src/rtl/edh_pkg.sv",
+    "build/power/src/rtl/lib/edh_clock_gate.sv",
+    "build/power/src/rtl/lib/edh_reset_sync.sv",
+    "build/power/src/rtl/lib/edh_sram_2p512x32.sv",
+    "build/power/src/rtl/slice/edh_divider.sv",
+    "build/power/src/rtl/slice/edh_pixel_update.sv",
+    "build/power/src/rtl/slice/edh_event_pipeline.sv",
+    "build/power/src/rtl/slice/edh_initializer.sv",
+    "build/power/src/rtl/slice/edh_peak_extractor.sv",
+    "build/power/src/rtl/slice/edh_result_port.sv",
+    "build/power/src/rtl/slice/edh_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8,
+      "target_ns": 8
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 16,
+      "target_ns": 16
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "edh_tb",
+    "files": [
+      "build/power/src/rtl/lib/edh_sram_1p1024x64.sv",
+      "build/power/src/rtl/top/edh_clock_divider.sv",
+      "build/power/src/rtl/top/edh_config.sv",
+      "build/power/src/rtl/top/edh_lane_input.sv",
+      "build/power/src/rtl/top/edh_crossbar.sv",
+      "build/power/src/rtl/top/edh_event_fifo.sv",
+      "build/power/src/rtl/top/edh_shot_sequencer.sv",
+      "build/power/src/rtl/top/edh_result_collector.sv",
+      "build/power/src/rtl/top/edh_result_buffer.sv",
+      "build/power/src/rtl/top/edh_pass_through.sv",
+      "build/power/src/rtl/top/edh_top.sv",
+      "build/power/src/model/edh_model_pkg.sv",
+      "build/power/src/tb/edh_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=same_pixel",
+      "+test=timestamps",
+      "+test=backpressure",
+      "+test=slow_host",
+      "+test=config +then=mask,guard",
+      "+test=reset_core",
+      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep",
+      "+test=reset_stale",
+      "+test=config_first",
+      "+test=lane_order"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/power/src/model/edh_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

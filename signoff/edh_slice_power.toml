@@ -1,0 +1,94 @@
+include = "signoff/edh_slice.limits.toml"
+name = "edh_slice_power"
+design = "designs/edh_slice_power.json"
+
+[files]
+synth = "build/power_slice/synth/edh_slice.v"
+def = "build/power_slice/results/ihp-sg13g2/edh_slice/base/6_final.def"
+gds = "build/power_slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
+
+# a new layout, whose ports, pins and outline are those of the spare slice of release 1.2
+[frozen]
+start = "build/spares_slice/results/ihp-sg13g2/edh_slice/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# 15% below the 40.06 mW of release 1.2 on the top's workload
+[[goal]]
+figure = "power_mw"
+max = 34.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edh_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edh_slice_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# port budgets of the slice, a share of the top's paths through its spine
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[timing.port]]
+name = "ev_valid"
+modes = ["func"]
+input_ns = [0.2, 4.0]
+
+[[timing.port]]
+name = "ev_data"
+modes = ["func"]
+input_ns = [0.2, 4.0]
+
+[[timing.port]]
+name = "ev_ready"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "res_valid"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "res_data"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.2, 8.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in by the layout scripts after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain passes from the clk_half tree to the clk_core tree"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, released through a two-stage synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the tester holds rst_n released while it shifts"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

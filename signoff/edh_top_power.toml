@@ -1,0 +1,106 @@
+include = "signoff/edh_top.limits.toml"
+name = "edh_top_power"
+design = "designs/edh_top_power.json"
+
+[vars]
+slice_views = "build/power_slice/views"
+
+[files]
+synth = "build/power_top/synth/edh_top.v"
+def = "build/power_top/results/ihp-sg13g2/edh_top/base/6_final.def"
+gds = "build/power_top/results/ihp-sg13g2/edh_top/base/6_final.gds"
+
+# a new layout, whose ports, pins and outline are those of the guard top of release 1.2
+[frozen]
+start = "build/guard/results/ihp-sg13g2/edh_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# 15% below the 184.95 mW of release 1.2 on the workload, four slices included
+[[goal]]
+figure = "power_mw"
+max = 157.0
+
+# The kit's extra rules took 699 s on the release 1.0 top with four cores, so
+# they run here. A release run of over 10,000 cells still leaves them out.
+[decks]
+extra_rules = true
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edh_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edh_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "edh_slice"
+lef = "$slice_views/edh_slice.lef"
+gds = "build/power_slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
+lib = { slow = "$slice_views/edh_slice_slow.lib", typical = "$slice_views/edh_slice_typ.lib", fast = "$slice_views/edh_slice_fast.lib" }
+
+# The shift clock reaches the clk_pt pin as a clock of its own, held to the limits of scan_clk.
+[[timing.clock]]
+name = "scan_pt_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# the project's own budgets for the ports that the specification leaves open
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the top's chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["top_scan_lockup_*"]
+reason = "lockup latch where a top chain passes from the clk_half or clk_qtr tree to the next tree"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "each slice releases rst_n through its own two-stage synchronizer on each of its clocks, which the slice's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_pt_n"]
+modes = ["func"]
+reason = "both resets assert at once and are released through a two-stage synchronizer on each clock, the slices' inside the slices"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_pt_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset pins past the synchronizers, and the tester holds them high during shift"
