@@ -167,7 +167,7 @@ gate_netlist:
 # and 1.1 have none, so it is empty unless a netlist with spare clusters is checked.
 SCAN_SPARES ?=
 SPARE_OPTION = $(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)')
-SPARE_FAULTS = $(if $(SCAN_SPARES),bypass spare_clock)
+SPARE_FAULTS = $(if $(SCAN_SPARES),bypass spare_clock spare_data spare_reset)
 
 scan_shift:
 	$(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) $(SPARE_OPTION) --out $(GATES)/scan_shift $(GATE_NETLISTS)

@@ -16,6 +16,13 @@ The first netlist is the one copied, the others are read as scan_shift.py reads 
   spare_clock
           the first spare flop in its base state gets the clock of the middle flop and stays
           off every chain
+  spare_data
+          the first spare flop in its base state gets the data net of the middle flop on its D
+  spare_reset
+          the first spare flop in its base state gets the reset net of the middle flop on its
+          RESET_B
+  For the last three, a flop from the middle on whose net on that pin comes from no tie cell
+  gives the net, since a flop without reset has its RESET_B on a tie-high cell.
 
 --spare takes the rules that scan_shift.py is given, so that a netlist with spare flops
 reads as sound before it is broken."""
@@ -34,7 +41,8 @@ DEFAULT_CHAIN = {"slice": 3, "top": 18}
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", choices=sorted(DEFAULT_CHAIN), required=True)
-    parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain", "bypass", "spare_clock"),
+    parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain", "bypass", "spare_clock", "spare_data",
+                                            "spare_reset"),
                         required=True)
     parser.add_argument("--chain", type=int, help="chain to break (3 at the slice, 18 at the top if not given)")
     parser.add_argument("--spare", type=netlist.spare_rule, action="append", default=[], metavar="PREFIX=REASON")
@@ -75,14 +83,16 @@ def main():
         text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
         text = netlist.connect(text, target, "SCD", "broken_chain_low")
         change = f"{target} off chain {index}: {successor} takes its SCD net {scan_data.strip()}, its SCD tied low"
-    elif arguments.fault == "spare_clock":
+    elif arguments.fault in ("spare_clock", "spare_data", "spare_reset"):
         spares = [name for owner, _, _, flops in accepted if owner == module for name in flops]
         if not spares:
             raise netlist.NetlistError(f"no spare flop in its base state in {module}")
-        start, end = netlist.pin_text(text, target, "CLK")
-        clock = text[start:end]
-        text = netlist.connect(text, spares[0], "CLK", clock)
-        change = f"spare {spares[0]}: CLK on {clock.strip()}, the clock of {target}"
+        pin = {"spare_clock": "CLK", "spare_data": "D", "spare_reset": "RESET_B"}[arguments.fault]
+        target = live_source(modules, module, library, chains[index], target, pin)
+        start, end = netlist.pin_text(text, target, pin)
+        net = text[start:end]
+        text = netlist.connect(text, spares[0], pin, net)
+        change = f"spare {spares[0]}: {pin} on {net.strip()}, the {pin} net of {target}"
     elif arguments.fault == "plain":
         start, end = netlist.pin_text(text, target, "CLK")
         clock = text[start:end]
@@ -107,6 +117,23 @@ def main():
     arguments.out.write_text(text)
     print(f"break_chain: {change}, written to {arguments.out}")
     return 0
+
+
+def live_source(modules, name, library, chain, start, pin):
+    """The first flop from start on whose net on the pin comes from no tie cell."""
+    library = dict(library)
+    if "edh_slice" in modules:
+        block = modules["edh_slice"]
+        library["edh_slice"] = {port: block.directions[port] for port in block.ports}
+    module = modules[name]
+    nets = netlist.Connectivity(module, library)
+    named = {instance.name: instance for instance in module.instances}
+    flops = chain.flops
+    for flop in flops[flops.index(start):] + flops[:flops.index(start)]:
+        driver = nets.drivers.get(named[flop].net(pin))
+        if driver is not None and driver[0].cell not in (netlist.TIE_LOW, netlist.TIE_HIGH):
+            return flop
+    raise netlist.NetlistError(f"no flop of chain {chain.index} has a {pin} net from a gate")
 
 
 def bypassed(chain, start, spare_prefixes):

@@ -18,6 +18,10 @@ BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 LATCH = re.compile(r"^sg13g2_dl[lh]\w*$")
 TIE_LOW = "sg13g2_tielo"
+TIE_HIGH = "sg13g2_tiehi"
+# inputs of a spare flop in the order they are judged; a reset is held inactive high
+SPARE_INPUTS = ("CLK", "SCE", "D", "SCD", "RESET_B")
+ACTIVE_LOW = ("RESET_B",)
 
 
 class NetlistError(Exception):
@@ -315,15 +319,19 @@ def spare_rule(text):
 
 
 def base_state_fault(instance, library, nets):
-    """What keeps a spare flop out of its base state, or None: its clock and scan enable must come
-    from a tie-low cell and none of its outputs may have a load."""
-    for pin in ("CLK", "SCE"):
+    """What keeps a spare flop out of its base state, or None: every input must come from a tie
+    cell, the reset from a tie-high cell and the clock, scan enable, data and scan data from a
+    tie-low cell, and none of its outputs may have a load."""
+    inputs = [pin for pin, direction in library[instance.cell].items() if direction == "input"]
+    inputs.sort(key=lambda pin: (SPARE_INPUTS.index(pin) if pin in SPARE_INPUTS else len(SPARE_INPUTS), pin))
+    for pin in inputs:
+        tie = TIE_HIGH if pin in ACTIVE_LOW else TIE_LOW
         net = instance.net(pin)
         driver = nets.drivers.get(net)
         if driver is None:
-            return f"{pin} on {net or 'nothing'}, not a tie-low cell"
-        if driver[0].cell != TIE_LOW:
-            return f"{pin} on {net} from {driver[0].name} ({driver[0].cell})"
+            return f"{pin} on {net or 'nothing'}, not a {tie} cell"
+        if driver[0].cell != tie:
+            return f"{pin} on {net} from {driver[0].name} ({driver[0].cell}), not a {tie} cell"
     for pin, direction in library[instance.cell].items():
         net = instance.net(pin) if direction == "output" else None
         loads = nets.loads.get(net, []) if net else []

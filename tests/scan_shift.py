@@ -6,7 +6,8 @@ usage: scan_shift.py --level slice|top [--spare PREFIX=REASON ...] --out FOLDER 
 The top needs the slice netlist beside its own, for the hardened slice instances.
 
 A scan flop off the chains fails the check, unless a --spare rule names it by prefix and it is
-in its base state (clock and scan enable from a tie-low cell, no load on any output)."""
+in its base state: the reset from a tie-high cell, the clock, scan enable, data and scan data
+from a tie-low cell, and no load on any output."""
 
 import argparse
 import random
