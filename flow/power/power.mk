@@ -6,7 +6,7 @@ POWER_SRC = $(POWER_DIR)/src
 POWER_PATCHES ?= eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch \
   eco/guard_rtl.patch eco/guard_model.patch eco/guard_tb.patch eco/power_rtl.patch
 
-.PHONY: power_src power_pins power_spares power_spares_bad
+.PHONY: power_src power_pins power_spares power_spares_bad power_picture
 
 # Only files whose text changed are replaced, so that an unchanged patch does
 # not bring on a new synthesis.
@@ -43,6 +43,14 @@ power_spares:
 	$(PIN_CPUS) env SPARES_DB=$(SPARES_CHECK_DB) SPARE_CLUSTERS=$(SPARE_CLUSTERS) \
 	  $(OPENROAD_EXE) -exit -no_init flow/power/spares_check.tcl > $(BUILD)/spares_check.log 2>&1; \
 	  status=$$?; grep '^spares' $(BUILD)/spares_check.log; exit $$status
+
+# the routed layout with its clusters marked
+POWER_PICTURE ?= $(BUILD)/$(DESIGN_NAME)_spares.png
+
+power_picture:
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS)" DEF_FILE=$(RESULTS)/6_final.def \
+	  IMAGE_FILE=$(CURDIR)/$(POWER_PICTURE) \
+	  openroad -exit -no_init flow/spares/picture.tcl > $(BUILD)/power_picture.log 2>&1
 
 # the placed database, whose tie nets are not routed yet, must fail the check itself (exit 1)
 power_spares_bad:

@@ -26,3 +26,5 @@ export SPARE_CLUSTERS = 7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/power/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/power/slice_post_global_place.tcl
 export POST_CTS_TCL = flow/power/slice_post_cts.tcl
+
+ROUTED_PICTURE = runs/edh_slice_power_routed.png
