@@ -129,7 +129,7 @@ check_placed:
 	  grep '^placed:' $(BUILD)/check_placed.log; exit $$status
 
 early:
-	signoff run signoff/$(DESIGN_NAME).toml --early $(RESULTS)/3_place.def --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(BUILD)/early
 
 # every shape of the final layout inside the die
 OUTLINE_GDS ?= $(RESULTS)/6_final.gds
