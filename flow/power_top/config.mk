@@ -19,6 +19,14 @@ PINS_START = build/guard/results/ihp-sg13g2/edh_top/base
 PIN_PLACES = flow/power_top/pin_places.tcl
 export IO_CONSTRAINTS = $(PIN_PLACES)
 
+# Repair aims 40% inside the slew and capacitance limits. The rows under the
+# result banks are crowded, so wires from the centre to bank 0's data pins
+# are routed over the bank at about twice their span, and sign-off's
+# extraction gave one of them 323 fF against the 210 fF that repair had
+# estimated from the global route (limit 300).
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 40
+
 # spares beside the fences before global placement, held out of the chains,
 # dont_touch once the tree is built
 # The place stage drops the floorplan's halo setting, so the clusters get it under a name of their own.
