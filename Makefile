@@ -266,6 +266,7 @@ FLAT_TOP_SPEF_DIR ?= $(FLAT_TOP)/parasitics
 FLAT_SLICE_SPEF_DIR ?= $(FLAT_SLICE)/parasitics
 # the cell Liberty that the layout flow and sign-off read
 FLAT_CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_SCRIPT ?= flow/top/flat_timing.tcl
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
@@ -281,7 +282,7 @@ flat_timing:
 	  $(PIN_CPUS) env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TSV=$(FLAT_DIR)/$${mode}_$$corner.tsv \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	    TOP_SPEF_DIR=$(FLAT_TOP_SPEF_DIR) SLICE_SPEF_DIR=$(FLAT_SLICE_SPEF_DIR) CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR) \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/top/flat_timing.tcl \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) $(FLAT_SCRIPT) \
 	    > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { echo "flat_timing: $$mode at $$corner failed"; exit 1; }; \
 	done; done
 

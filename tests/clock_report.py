@@ -160,10 +160,17 @@ def insertion(pins):
     return pins[pin][2], pin
 
 
-def crossing_match(run, launch, capture):
-    """Largest launch less capture latency over the timed register pairs, late and early alike."""
+def at_gate(run, capture, end):
+    return run.arrival[capture][end][1] == "gate"
+
+
+def crossing_match(run, launch, capture, gates=False):
+    """Largest launch less capture latency over the timed register pairs, late and early alike, or over the
+    pairs that end at a clock gate's enable."""
     worst = None
     for start, end, _ in run.crossings.get((launch, capture), []):
+        if at_gate(run, capture, end) != gates:
+            continue
         for column in (2, 3):
             difference = run.arrival[launch][start][column] - run.arrival[capture][end][column]
             if worst is None or abs(difference) > abs(worst[0]):
@@ -179,7 +186,8 @@ def port_arrival(run, slice_name, port):
 
 
 def registers_of(run, clock, owner=None):
-    return {pin: values for pin, values in run.arrival.get(clock, {}).items() if owner in (None, values[0])}
+    return {pin: values for pin, values in run.arrival.get(clock, {}).items()
+            if owner in (None, values[0]) and values[1] != "gate"}
 
 
 def report(runs, modes, corners):
@@ -232,14 +240,22 @@ def report(runs, modes, corners):
                 if found:
                     judge(f"insertion {clock} at the top", found[0], INSERTION_NS, found[1], checked=False)
 
+            # The match binds the registers. A gate's clock pin lies ahead of its leaves by its own subtree, so
+            # a crossing into a gate's enable is shown with its worst setup slack, and timing judges it.
             for launch, capture in itertools.permutations(RELATED, 2):
                 pairs = run.crossings.get((launch, capture), [])
+                gated = [pair for pair in pairs if at_gate(run, capture, pair[1])]
                 found = crossing_match(run, launch, capture)
-                label = f"match {launch} to {capture} ({len(pairs)} pairs)"
+                label = f"match {launch} to {capture} ({len(pairs) - len(gated)} pairs)"
                 if found:
                     judge(label, found[0], CROSSING_MATCH_NS, f"{found[1]} to {found[2]}")
                 else:
                     judge(label, None, CROSSING_MATCH_NS, "")
+                if gated:
+                    found = crossing_match(run, launch, capture, gates=True)
+                    slack = min(pair[2] for pair in gated)
+                    judge(f"match {launch} to {capture} at gates ({len(gated)} pairs)", found[0],
+                          CROSSING_MATCH_NS, f"{found[1]} to {found[2]}, setup slack {slack:.3f} ns", checked=False)
 
         # The budget at the slice's clock ports is what its functional constraints assume, so in another mode the
         # difference is only shown.

@@ -5,7 +5,7 @@ import itertools
 import os
 import sys
 
-from clock_report import RELATED, FUNCTIONAL, InputError, insertion, read_runs, registers_of, spread
+from clock_report import RELATED, FUNCTIONAL, InputError, at_gate, insertion, read_runs, registers_of, spread
 
 CORNERS = ("slow", "fast")
 CORNER_NAMES = {"slow": "slow (1.08 V, 125 C, maximum RC)", "fast": "fast (1.32 V, -40 C, minimum RC)"}
@@ -16,6 +16,8 @@ def pair_pins(run, launch, capture):
         return registers_of(run, launch)
     pins = {}
     for start, end, _ in run.crossings.get((launch, capture), []):
+        if at_gate(run, capture, end):
+            continue
         pins[start] = run.arrival[launch][start]
         pins[end] = run.arrival[capture][end]
     return pins

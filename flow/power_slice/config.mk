@@ -28,3 +28,6 @@ export POST_GLOBAL_PLACE_TCL = flow/power/slice_post_global_place.tcl
 export POST_CTS_TCL = flow/power/slice_post_cts.tcl
 
 ROUTED_PICTURE = runs/edh_slice_power_routed.png
+
+# flat timing that also writes the clock arrival at clock gates
+FLAT_SCRIPT = flow/power/flat_timing.tcl
