@@ -120,7 +120,9 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_FILE=runs/$(DESIGN_NAME)_placed.png \
 	  PICTURE_RESOLUTION=2.5 openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 
-check_floorplan: check_floorplan_level
+# A level whose outline is frozen on an earlier release names a check of its own.
+FLOORPLAN_CHECK ?= check_floorplan_level
+check_floorplan: $(FLOORPLAN_CHECK)
 
 # legal macros and a joined grid on the placed design
 check_placed:

@@ -239,6 +239,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--start", help="design at the start of placement, for utilization")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="the outline is that of an earlier release, so only the upper bound of utilization binds")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
@@ -263,7 +265,11 @@ def main():
     row_height = next((m["size"][1] for m in macros.values() if m["class"] == "CORE"), 3.78)
     low, high = rules["utilization"]
     ratio, cells, free = utilization(start, macros, row_height)
-    check(low <= ratio <= high, f"utilization {100 * ratio:.1f}% ({cells:.0f} of {free:.0f} um2), target 62%")
+    if args.frozen_outline:
+        check(ratio <= high, f"utilization {100 * ratio:.1f}% ({cells:.0f} of {free:.0f} um2), "
+                             f"at most {100 * high:.0f}% in the outline of an earlier release")
+    else:
+        check(low <= ratio <= high, f"utilization {100 * ratio:.1f}% ({cells:.0f} of {free:.0f} um2), target 62%")
 
     # routing layers
     check(settings.get("MAX_ROUTING_LAYER") == rules["max_routing_layer"],

@@ -6,7 +6,7 @@ POWER_SRC = $(POWER_DIR)/src
 POWER_PATCHES ?= eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch \
   eco/guard_rtl.patch eco/guard_model.patch eco/guard_tb.patch eco/power_rtl.patch
 
-.PHONY: power_src power_pins power_spares power_spares_bad power_picture
+.PHONY: power_src power_pins power_check_floorplan power_spares power_spares_bad power_picture
 
 # Only files whose text changed are replaced, so that an unchanged patch does
 # not bring on a new synthesis.
@@ -34,6 +34,12 @@ power_pins:
 	  $(OPENROAD_EXE) -exit -no_init flow/power/write_pins.tcl > $(BUILD)/power_pins.log 2>&1 \
 	  || { tail -5 $(BUILD)/power_pins.log; exit 1; }
 	grep -c '^place_pin' $(PIN_PLACES)
+
+# The outline, pins and ports are those of release 1.2, and gating leaves
+# fewer cells in them, so utilization is held only to its upper bound.
+power_check_floorplan: floorplan_def
+	python3 tests/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def --frozen-outline \
+	  --start $(RESULTS)/2_floorplan.def --config flow/$(LEVEL)/config.mk $(addprefix --lef ,$(LEVEL_LEFS))
 
 # the clusters, their ties and the distance from each logic cell to the
 # nearest one, on the final database

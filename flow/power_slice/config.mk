@@ -6,6 +6,7 @@ include flow/slice/config.mk
 POWER_SOURCES = build/power/src
 BUILD := build/power_slice
 override LEVEL := slice
+FLOORPLAN_CHECK = power_check_floorplan
 FLOW_CONFIG = flow/power_slice/config.mk
 SIGNOFF_CONFIG = signoff/edh_slice_power.toml
 

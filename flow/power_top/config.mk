@@ -6,6 +6,7 @@ include flow/top/config.mk
 POWER_SOURCES = build/power/src
 BUILD := build/power_top
 override LEVEL := top
+FLOORPLAN_CHECK = power_check_floorplan
 FLOW_CONFIG = flow/power_top/config.mk
 SIGNOFF_CONFIG = signoff/edh_top_power.toml
 SLICE_VIEWS = build/power_slice/views
