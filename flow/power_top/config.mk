@@ -27,6 +27,7 @@ export IO_CONSTRAINTS = $(PIN_PLACES)
 # estimated from the global route (limit 300).
 export CAP_MARGIN = 40
 export SLEW_MARGIN = 40
+export POST_GLOBAL_ROUTE_TCL = flow/power/post_global_route.tcl
 
 # spares beside the fences before global placement, held out of the chains,
 # dont_touch once the tree is built
