@@ -13,7 +13,7 @@ PIN_CPUS = taskset -c $(CPUS)
 
 # The CI targets run each level in a make of its own, so that no level's
 # exported flow settings reach the other's.
-CI_GOALS = ci ci_function ci_flow signoff
+CI_GOALS = ci ci_function ci_flow signoff signoff_released signoff_power_layouts signoff_power
 ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 include flow/$(LEVEL)/config.mk
 endif
@@ -272,8 +272,8 @@ FLAT_SCRIPT ?= flow/top/flat_timing.tcl
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
-# The committed table is that of the latest release, 1.2.
-DELIVERABLES ?= $(if $(filter 1.2,$(RELEASE)),runs/deliverables.rst,$(FLAT_DIR)/deliverables.rst)
+# The committed table is that of the latest release, 1.3.
+DELIVERABLES ?= $(if $(filter 1.3,$(RELEASE)),runs/deliverables.rst,$(FLAT_DIR)/deliverables.rst)
 
 .PHONY: flat_timing clock_report clock_report_bad deliverable_table
 
@@ -342,47 +342,32 @@ current_density_bad:
 	  --out $(DENSITY)/over.txt || status=$$?; \
 	[ $$status -eq 1 ] || { echo "current_density_bad: exit $$status, 1 expected"; exit 1; }
 
-# continuous integration: the README's test command
+# continuous integration: the README's test command. It checks release 1.3,
+# the latest: function and mutants of both levels, both layouts through
+# detailed routing and GDS, the early check on each placed layout, router
+# violations and slack, and equivalence of the routed netlists. The layouts of
+# releases 1.0 to 1.2 are left to make signoff, which rebuilds them.
 CI_OUT = build/ci
 
 ci: ci_function ci_flow
 
 ci_function:
 	mkdir -p $(CI_OUT)
-	signoff run signoff/edh_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/slice_function
-	signoff run signoff/edh_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function
-	$(MAKE) LEVEL=eco eco_src
-	signoff run signoff/edh_top_mask.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/eco_function
-	$(MAKE) LEVEL=guard guard_src
-	signoff run signoff/edh_top_guard.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/guard_function
+	$(MAKE) LEVEL=power power_src
+	signoff run signoff/edh_slice_power.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/power_slice_function
+	signoff run signoff/edh_top_power.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/power_top_function
 
-# Both levels and the ECO of the top go through detailed routing. Sign-off's
-# routing and slack checks fail on a router violation or a negative slack that
-# signoff/pending does not list, and the routed netlists are proved equal to
-# the RTL, the ECO's to the patched RTL. The ECO repairs on the parasitics of
-# the top's routing and slack run, since CI has no whole sign-off run.
 ci_flow:
-	$(MAKE) LEVEL=slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
-	signoff run signoff/edh_slice.toml --only routing,slack --out $(CI_OUT)/slice_layout
-	$(MAKE) LEVEL=slice equivalence
-	$(MAKE) LEVEL=top synth floorplan place early check_placed check_floorplan route finish check_outline
-	signoff run signoff/edh_top.toml --only routing,slack --out $(CI_OUT)/top_layout
-	$(MAKE) LEVEL=top equivalence
-	$(MAKE) LEVEL=eco eco_src eco_synth eco ECO_SPEF_DIR=$(CI_OUT)/top_layout/parasitics
-	signoff run signoff/edh_top_mask.toml --only routing,slack --out $(CI_OUT)/eco_layout
-	$(MAKE) LEVEL=eco equivalence
-	$(MAKE) LEVEL=spares_slice spares parasitics abstract
-	signoff run signoff/edh_slice_spares.toml --only routing,slack --out $(CI_OUT)/spares_slice_layout
-	$(MAKE) LEVEL=spares_slice equivalence
-	$(MAKE) LEVEL=spares_top spares
-	signoff run signoff/edh_top_spares.toml --only routing,slack --out $(CI_OUT)/spares_top_layout
-	$(MAKE) LEVEL=spares_top equivalence
-	$(MAKE) LEVEL=guard guard_src guard_synth guard GUARD_SPEF_DIR=$(CI_OUT)/spares_top_layout/parasitics
-	signoff run signoff/edh_top_guard.toml --only routing,slack --out $(CI_OUT)/guard_layout
-	$(MAKE) LEVEL=guard equivalence
+	$(MAKE) LEVEL=power_slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
+	signoff run signoff/edh_slice_power.toml --only routing,slack --out $(CI_OUT)/power_slice_layout
+	$(MAKE) LEVEL=power_slice equivalence
+	$(MAKE) LEVEL=power_top synth floorplan place early check_placed check_floorplan route finish check_outline
+	signoff run signoff/edh_top_power.toml --only routing,slack --out $(CI_OUT)/power_top_layout
+	$(MAKE) LEVEL=power_top equivalence
 
-# every level from the RTL to GDS and the ECO of the top, each sign-off run
-# whole, and the project's own checks on the final netlists and layouts
+# every level from the RTL to GDS, the ECOs of the top and the layouts of
+# release 1.3, each sign-off run whole, and the project's own checks on the
+# final netlists and layouts
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
 
@@ -390,9 +375,22 @@ SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
 # of project checks runs with -k, so that one failure does not hide the rest.
 SIGNOFF_FLAGS ?=
 
+# The layouts of release 1.3 do not depend on those of the releases before
+# it, so they are built beside them on the THREADS cores ahead of their own.
+# Their sign-off waits for both, since it compares them with release 1.2.
+POWER_CPUS := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(",".join(str(core) for core in (cores[-2 * $(THREADS):-$(THREADS)] or cores[-$(THREADS):])))')
+
 signoff:
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -f $(SIGNOFF_MISSES)
+	{ $(MAKE) signoff_power_layouts CPUS=$(POWER_CPUS) > $(SIGNOFF_RUNS)/power_layouts.log 2>&1 \
+	  || echo "layouts of release 1.3" >> $(SIGNOFF_MISSES); } & \
+	$(MAKE) signoff_released; status=$$?; wait; \
+	tail -20 $(SIGNOFF_RUNS)/power_layouts.log; exit $$status
+	$(MAKE) signoff_power
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+
+signoff_released:
 	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
 	signoff run signoff/edh_slice.toml $(SIGNOFF_FLAGS) || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
@@ -417,7 +415,19 @@ signoff:
 	$(MAKE) -k LEVEL=guard equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict || echo "edh_top_guard project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.2" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard handoff || echo "hand-off views of release 1.2" >> $(SIGNOFF_MISSES)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
+
+signoff_power_layouts:
+	$(MAKE) LEVEL=power power_src
+	$(MAKE) LEVEL=power_slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
+	$(MAKE) LEVEL=power_top synth floorplan place check_placed check_floorplan route finish
+
+signoff_power:
+	signoff run signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift four_state current_density check_outline power_spares || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
+	signoff run signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift four_state current_density check_outline power_spares antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=power_top handoff || echo "hand-off views of release 1.3" >> $(SIGNOFF_MISSES)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR)

@@ -43,7 +43,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "edh_slice"
 lef = "$slice_views/edh_slice.lef"
 gds = "build/power_slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
-report = "build/signoff_power_slice/report.json"
 lib = { slow = "$slice_views/edh_slice_slow.lib", typical = "$slice_views/edh_slice_typ.lib", fast = "$slice_views/edh_slice_fast.lib" }
 
 # The shift clock reaches the clk_pt pin as a clock of its own, held to the limits of scan_clk.
