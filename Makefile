@@ -23,6 +23,7 @@ include flow/handoff.mk
 include flow/eco/eco.mk
 include flow/spares/spares.mk
 include flow/guard/guard.mk
+include flow/guard/edit_bad.mk
 include flow/power/power.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -412,7 +413,7 @@ signoff_released:
 	$(MAKE) -k LEVEL=spares_top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top_spares project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard guard_src guard_synth guard
 	signoff run signoff/edh_top_guard.toml $(SIGNOFF_FLAGS) || echo "edh_top_guard sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=guard equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict || echo "edh_top_guard project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=guard equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict guard_edit_bad || echo "edh_top_guard project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.2" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard handoff || echo "hand-off views of release 1.2" >> $(SIGNOFF_MISSES)
 
