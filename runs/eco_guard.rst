@@ -110,6 +110,53 @@ The project checks passed on the guard top: equivalence with the patched RTL
 (Metal1 19.1% of its limit), outline, flat timing and clock report, and the
 stricter antenna deck (worst ratio 199.8, as in release 1.1).
 
+Stops of the edit
+-----------------
+
+Three stops of the edit step had not fired on the spare top, so each was
+run on a broken copy of it with ``make LEVEL=guard guard_edit_bad``. The
+script ``tests/break_guard_start.tcl`` writes the copy, and the guard's own
+rules then work out the patch from its netlist and run the edit on it, in a
+build folder of its own. The target passes only if that patch equals the one
+of the unbroken spare top, the edit exits non-zero, and its log holds the
+expected message with the names of the copy. Extra loads are
+``sg13g2_buf_1`` cells with their outputs open, which change no function.
+The leaf that the first two copies break is that of ``gate_guard``'s
+partner in the edit of the unbroken spare top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Copy
+     - Change
+     - Message of the edit
+   * - ``inverting_leaf``
+     - ``clkbuf_leaf_203__00406_`` filled from 4 loads to 8 and made an
+       ``sg13g2_inv_4`` behind a second inverter, so its flip-flops keep
+       their edge
+     - ``the leaf clkbuf_leaf_203__00406_ of g_fifo\[3\].u_fifo.count\[3\]$_DFF_PP0_
+       inverts, so a buffer on its input would clock on the other edge``
+   * - ``full_branch``
+     - the same leaf filled from 4 loads to 8
+     - ``the branch net clknet_9_30__f__00406_ of clkbuf_leaf_203__00406_
+       has no room for a new leaf``
+   * - ``full_nets``
+     - the eight present nets that ``guard_net_16`` may read at ``A2``
+       filled to 8 loads (33 added)
+     - ``every net of _00470_ _09412_ _09426_ _09432_ _09553_ _09554_
+       _09577_ _09578_ has the library's fanout already``
+
+The branch net ``clknet_9_30__f__00406_`` already has eight loads in the
+spare top, so the second copy needs only the full leaf. Had that leaf been
+full there, the edit of the guard would have ended at this stop. On one
+core the target took 19 s on a fresh guard folder, of which 5 s were the
+patch and edit of the unbroken spare top, so the sign-off target runs it
+with the guard's project checks. The same rules with the folder moved and
+the unbroken spare top as start passed the edit with the same patch. Both
+inverters of the first copy stand on the leaf's site, which only the edit's
+placement check would see, and the stop comes before it.
+
 On the way
 ----------
 
