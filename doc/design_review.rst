@@ -363,8 +363,9 @@ hang. The faults below are fixed in the documents.
        least 341 um from a cluster, and k-means centres of placed logic do
        not exist before global placement.
      - low
-     - Nine clusters at the top, centres from the floorplan's logic regions,
-       and the distance measured on the final layout.
+     - Nine clusters at the top. The centres come from a k-means of the
+       free rows before global placement and a search over windows, and the
+       distance is measured on the final layout.
      - ``power_spares`` at both levels
 
 Rows 19 to 26 come from a review of the spare plan and the gate guard with

@@ -1606,11 +1606,19 @@ Spare cells designed in
 
 Release 1.3 carries the cluster contents of release 1.2 (Spare cells and
 metal-only changes), placed with the design. The clusters are placed and fixed
-after the macros and the grid and before global placement, so the placer fills
-around them, and they are not added after routing. The pitch derivation of
-release 1.2 stands, so every logic cell at both levels should lie within about
-300 um of a cluster. At the top the rows under the result banks hold logic
-(2,414 cells in release 1.2) and get clusters shaped to their height. The
+after the macros, the pins and the grid and before global placement, so the
+placer fills around them, and they are not added after routing. The logic is
+not placed yet, so their centres serve every place where a cell can go: a
+k-means of points every 10 um along the free rows, each centre moved to the
+nearest window with room for a whole cluster, then a local search over windows
+on a 40 um grid that first shortens the longest way from a point to a cluster
+and then the mean. The pitch derivation of release 1.2 stands, so every logic
+cell should lie within about 300 um of a cluster. The slice keeps 7 clusters.
+Along the top's band of about 2,420 by 380 um a cluster on the centre line
+reaches about 110 um past each long edge, so 8 clusters leave the corner cells
+at least 341 um away, and the top takes 9. The rows under the result banks
+hold logic (2,414 cells in release 1.2) and take flatter windows of four rows
+by 60 um, since the square window of eight rows does not fit there. The
 pass-through's fences are the only region without a cluster, because they
 hold the three register stages of a bus that only the neighbouring block
 defines, with no logic to change.
@@ -1618,8 +1626,8 @@ defines, with no logic to change.
 The base state is that of release 1.2. A spare flip-flop has D, scan input,
 scan enable and clock tied low and its reset tied high, and the scan shift
 check accepts a flip-flop off the chains only with all five of these pins in
-that state.
-
+that state. The chain stitch leaves the ``spare_`` flip-flops out and follows
+a register's clock through any clock gate to the divider's gates.
 
 Goals
 -----
