@@ -13,7 +13,7 @@ PIN_CPUS = taskset -c $(CPUS)
 
 # The CI targets run each level in a make of its own, so that no level's
 # exported flow settings reach the other's.
-CI_GOALS = ci ci_function ci_flow signoff signoff_released signoff_power_layouts signoff_power
+CI_GOALS = ci ci_function ci_flow signoff signoff_released signoff_power
 ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 include flow/$(LEVEL)/config.mk
 endif
@@ -376,19 +376,22 @@ SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
 # of project checks runs with -k, so that one failure does not hide the rest.
 SIGNOFF_FLAGS ?=
 
-# The layouts of release 1.3 do not depend on those of the releases before
-# it, so they are built beside them on the THREADS cores ahead of their own.
-# Their sign-off waits for both, since it compares them with release 1.2.
+# Release 1.3 is built and signed off beside releases 1.0 to 1.2, on the
+# THREADS cores ahead of theirs. Its layouts depend on none of theirs, and
+# each of its sign-off runs waits only for the release 1.2 layout that its
+# frozen check compares with, which the other side marks when it is built.
 POWER_CPUS := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(",".join(str(core) for core in (cores[-2 * $(THREADS):-$(THREADS)] or cores[-$(THREADS):])))')
+RELEASED_MARK = $(SIGNOFF_RUNS)/marks
+wait_for = until [ -f $(RELEASED_MARK)/$(1) ] || [ -f $(RELEASED_MARK)/all ]; do sleep 20; done
 
 signoff:
 	mkdir -p $(SIGNOFF_RUNS)
-	rm -f $(SIGNOFF_MISSES)
-	{ $(MAKE) signoff_power_layouts CPUS=$(POWER_CPUS) > $(SIGNOFF_RUNS)/power_layouts.log 2>&1 \
-	  || echo "layouts of release 1.3" >> $(SIGNOFF_MISSES); } & \
-	$(MAKE) signoff_released; status=$$?; wait; \
-	tail -20 $(SIGNOFF_RUNS)/power_layouts.log; exit $$status
-	$(MAKE) signoff_power
+	rm -rf $(SIGNOFF_MISSES) $(RELEASED_MARK)
+	mkdir -p $(RELEASED_MARK)
+	{ $(MAKE) signoff_power CPUS=$(POWER_CPUS) > $(SIGNOFF_RUNS)/power.log 2>&1 \
+	  || echo "release 1.3" >> $(SIGNOFF_MISSES); } & \
+	$(MAKE) signoff_released; status=$$?; touch $(RELEASED_MARK)/all; wait; \
+	grep -E '^SIGNOFF|^failed|Error' $(SIGNOFF_RUNS)/power.log; exit $$status
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 signoff_released:
@@ -406,25 +409,27 @@ signoff_released:
 	$(MAKE) LEVEL=eco flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.1" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco handoff || echo "hand-off views of release 1.1" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=spares_slice spares parasitics abstract
+	touch $(RELEASED_MARK)/spares_slice
 	signoff run signoff/edh_slice_spares.toml $(SIGNOFF_FLAGS) || echo "edh_slice_spares sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=spares_slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice_spares project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=spares_top spares
 	signoff run signoff/edh_top_spares.toml $(SIGNOFF_FLAGS) || echo "edh_top_spares sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=spares_top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top_spares project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard guard_src guard_synth guard
+	touch $(RELEASED_MARK)/guard
 	signoff run signoff/edh_top_guard.toml $(SIGNOFF_FLAGS) || echo "edh_top_guard sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=guard equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict guard_edit_bad || echo "edh_top_guard project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.2" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard handoff || echo "hand-off views of release 1.2" >> $(SIGNOFF_MISSES)
 
-signoff_power_layouts:
+signoff_power:
 	$(MAKE) LEVEL=power power_src
 	$(MAKE) LEVEL=power_slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
 	$(MAKE) LEVEL=power_top synth floorplan place check_placed check_floorplan route finish
-
-signoff_power:
+	$(call wait_for,spares_slice)
 	signoff run signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift four_state current_density check_outline power_spares || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
+	$(call wait_for,guard)
 	signoff run signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift four_state current_density check_outline power_spares antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
