@@ -28,6 +28,7 @@ class Run:
         self.ports = {}
         self.crossings = {}
         self.crossing_counts = {}
+        self.gating = {}
 
 
 def number(text, path, line_number):
@@ -44,7 +45,7 @@ def read_run(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise InputError(f"{path}: {error.strerror}")
-    widths = {"meta": 3, "slack": 7, "arrival": 8, "port": 6, "crossing": 6, "crossings": 6, "end": 1}
+    widths = {"meta": 3, "slack": 7, "arrival": 8, "port": 6, "crossing": 6, "crossings": 6, "gating": 6, "end": 1}
     for line_number, line in enumerate(lines, 1):
         fields = line.split("\t")
         kind = fields[0]
@@ -79,6 +80,10 @@ def read_run(path):
                 raise InputError(f"{path}:{line_number}: {missed} of {ends} crossing ends from {fields[1]} "
                                  f"to {fields[2]} have no register pair")
             run.crossing_counts[(fields[1], fields[2])] = pairs
+        elif kind == "gating":
+            level, check, value = fields[1:4]
+            value = None if value == "none" else number(value, path, line_number)
+            run.gating[(level, check)] = (value, fields[4], fields[5])
         else:
             ended = True
     if not ended:
@@ -256,6 +261,11 @@ def report(runs, modes, corners):
                     slack = min(pair[2] for pair in gated)
                     judge(f"match {launch} to {capture} at gates ({len(gated)} pairs)", found[0],
                           CROSSING_MATCH_NS, f"{found[1]} to {found[2]}, setup slack {slack:.3f} ns", checked=False)
+
+        # Sign-off times the clock gating checks with the rest, so they are shown here by level.
+        for (level, check), (value, start, end) in sorted(run.gating.items()):
+            shown = "none" if value is None else f"{value:7.3f} ns"
+            lines.append(f"  {'clock gating ' + check + ' at the ' + level:<44} {shown}  info  {start} to {end}")
 
         # The budget at the slice's clock ports is what its functional constraints assume, so in another mode the
         # difference is only shown.

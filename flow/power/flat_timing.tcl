@@ -186,5 +186,30 @@ foreach from $related {
   }
 }
 
+# worst clock gating checks of each level, at the gates' enable pins
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+foreach level {slice top} {
+  set pins {}
+  foreach cell $gates {
+    if {[string match u_slice* [get_full_name $cell]] == ($level eq "slice")} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == GATE"]
+    }
+  }
+  foreach {check delay} {setup max hold min} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -to $pins -group_path_count 1] {
+      if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    if {$worst eq {}} {
+      emit gating $level $check none - -
+    } else {
+      emit gating $level $check [format %.4f [get_property $worst slack]] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
+    }
+  }
+}
+
 emit end
 close $out
