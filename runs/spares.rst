@@ -214,9 +214,42 @@ its sign-off 529 s; the top's spares 76 s and its sign-off 790 s.
 Open
 ----
 
-* The largest distance at the top, 1,039 um, is set by the rows under the
-  banks and in the end fences, where no cluster may go.
+* The largest distance at the top of release 1.2, 1,039 um, is set by the
+  rows under the banks and in the end fences, where no cluster may go there.
+  Release 1.3 places clusters under the banks (below).
 * The lock check was not applicable in these runs, which had no lock file to
   compare with.
-* The scan shift check fails on the spare flops, as above.
+* The scan shift check failed on the spare flops in these first runs, before
+  it accepted the ``spare_`` flops in their base state; every later run of
+  release 1.2 passed it, and from release 1.3 the base state covers D, scan
+  input and reset as well.
 * Metal density is not checked at either level.
+
+Release 1.3
+-----------
+
+Release 1.3 places the same clusters with the design, fixed before global
+placement (specification, Spare cells designed in), in run ``record_1.3``
+(``make LEVEL=power_slice`` and ``make LEVEL=power_top``; ``make
+power_spares`` measures them on the final database). The rows under the
+result banks take clusters of four rows by 60 um.
+
+====================================== ================ ================
+figure                                 slice            top
+====================================== ================ ================
+clusters (cells)                       7 (133)          9 (171)
+logic cells outside the fences         12,342           12,357
+largest distance to a cluster          298.80 um        271.65 um
+mean distance                          134.36 um        120.32 um
+cells in the pass-through fences       none             245, up to 527.70 um
+====================================== ================ ================
+
+At the top four clusters sit under the banks (at y = 867.51 um) and five in
+the middle of the spine, so the ends of the spine, 1,039 um from a cluster in
+release 1.2, now lie within 272 um. The pass-through's stages in the fences
+are the only cells farther away. ``make power_spares_bad`` runs the same check
+on the placed database, whose tie nets are not routed yet, and it fails there.
+The scan shift check's spare rule now requires a tie-low cell on CLK, SCE, D
+and SCD and a tie-high cell on RESET_B, and ``make scan_shift_bad`` adds two
+bad cases (a spare flop's D on a logic net, and its reset on the reset tree),
+which fail at both levels.
