@@ -6,7 +6,7 @@ POWER_SRC = $(POWER_DIR)/src
 POWER_PATCHES ?= eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch \
   eco/guard_rtl.patch eco/guard_model.patch eco/guard_tb.patch eco/power_rtl.patch
 
-.PHONY: power_src power_pins power_check_floorplan power_spares power_spares_bad power_picture
+.PHONY: power_src power_pins power_check_floorplan power_gate_timing power_spares power_spares_bad power_picture
 
 # Only files whose text changed are replaced, so that an unchanged patch does
 # not bring on a new synthesis.
@@ -40,6 +40,19 @@ power_pins:
 power_check_floorplan: floorplan_def
 	python3 tests/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def --frozen-outline \
 	  --start $(RESULTS)/2_floorplan.def --config flow/$(LEVEL)/config.mk $(addprefix --lef ,$(LEVEL_LEFS))
+
+# worst setup and hold at the clock gates' enables, on a sign-off run's netlist and parasitics
+GATE_RUN ?= build/signoff/$(SIGNOFF_NAME)
+GATE_VIEWS ?= $(if $(filter top,$(LEVEL)),$(SLICE_VIEWS))
+
+power_gate_timing:
+	for mode in func shift; do for corner in slow typ fast; do \
+	  $(PIN_CPUS) env GATE_MODE=$$mode GATE_CORNER=$$corner GATE_TOP=$(DESIGN_NAME) GATE_NETLIST=$(GATE_RUN)/layout/final.v \
+	    GATE_SPEF_DIR=$(GATE_RUN)/parasitics GATE_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc GATE_VIEWS='$(GATE_VIEWS)' \
+	    CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/power/gate_timing.tcl \
+	    > $(BUILD)/gate_timing_$${mode}_$$corner.log 2>&1 || { echo "power_gate_timing: $$mode at $$corner failed"; exit 1; }; \
+	  grep -h '^gates:' $(BUILD)/gate_timing_$${mode}_$$corner.log; \
+	done; done
 
 # the clusters, their ties and the distance from each logic cell to the
 # nearest one, on the final database
