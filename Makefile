@@ -428,10 +428,10 @@ signoff_power:
 	$(MAKE) LEVEL=power_top synth floorplan place check_placed check_floorplan route finish
 	$(call wait_for,spares_slice)
 	signoff run signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift four_state current_density check_outline power_spares || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
 	$(call wait_for,guard)
 	signoff run signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift four_state current_density check_outline power_spares antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift four_state current_density check_outline power_spares power_gate_timing antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top handoff || echo "hand-off views of release 1.3" >> $(SIGNOFF_MISSES)
 
