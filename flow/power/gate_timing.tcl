@@ -49,3 +49,20 @@ foreach side {max min} check {setup hold} {
     [get_property $worst slack] [get_full_name [get_property $worst endpoint]] \
     [get_full_name [get_property $worst startpoint]] $missed [llength $enables]]
 }
+
+# the event inputs, whose setup bound the top of releases 1.1 and 1.2
+set events [get_ports -quiet {ev_valid* ev_data*}]
+foreach side {max min} check {setup hold} {
+  set worst {}
+  foreach path [find_timing_paths -from $events -path_delay $side -group_path_count 1] {
+    if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  if {$worst eq {}} {
+    puts "events: $mode $corner $check none timed"
+    continue
+  }
+  puts [format "events: %s %s %s %.4f ns from %s to %s" $mode $corner $check [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+}

@@ -51,7 +51,7 @@ power_gate_timing:
 	    GATE_SPEF_DIR=$(GATE_RUN)/parasitics GATE_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc GATE_VIEWS='$(GATE_VIEWS)' \
 	    CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR) $(OPENROAD_EXE) -exit -no_init -threads $(THREADS) flow/power/gate_timing.tcl \
 	    > $(BUILD)/gate_timing_$${mode}_$$corner.log 2>&1 || { echo "power_gate_timing: $$mode at $$corner failed"; exit 1; }; \
-	  grep -h '^gates:' $(BUILD)/gate_timing_$${mode}_$$corner.log; \
+	  grep -h '^gates:\|^events:' $(BUILD)/gate_timing_$${mode}_$$corner.log; \
 	done; done
 
 # the clusters, their ties and the distance from each logic cell to the
