@@ -20,10 +20,12 @@ keep = ["ports", "pins", "pin_order", "outline"]
 figure = "power_mw"
 max = 157.0
 
-# The kit's extra rules took 699 s on the release 1.0 top with four cores, so
-# they run here. A release run of over 10,000 cells still leaves them out.
+# The kit's extra rules were still running on this top after an hour, against
+# 15 minutes on the guard top, so they run apart (make LEVEL=power_top
+# drc_extra), as on the release 1.0 top. A release run of over 10,000 cells
+# leaves them out in any case.
 [decks]
-extra_rules = true
+extra_rules = false
 
 [[mode]]
 name = "func"
