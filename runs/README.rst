@@ -44,6 +44,10 @@ spares_top          GDS, sign-off  0.166        0.000     0.091     -          0
 guard_1             GDS, sign-off  -            -         -         -          -     274,061   ``eco_guard.rst``
 record_1.2          GDS, sign-off  0.166        0.000     0.089     -          0     274,061   ``eco_guard.rst``
 release_1.2         GDS, sign-off  0.166        0.000     0.089     -          0     274,061   ``eco_guard.rst``
+power_slice_1       GDS, sign-off  0.234        0.000     0.053     -          0     252,594   ``power.rst``
+record_1.3_slice    GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``power.rst``
+power_top_1         GDS, sign-off  0.946        0.000     0.085     -          -     251,113   ``power.rst``
+record_1.3_top      GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``power.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -76,3 +80,14 @@ runs of the two spare rows, whose figures the release run compares, and the
 flat timing from which the deliverable table of release 1.2 was generated.
 ``release_1.2`` is the ``make signoff --release`` of commit ``5a26ccb`` on a
 clean checkout.
+
+The power rows are release 1.3, both levels laid out again from the clock-gated
+RTL. ``power_slice_1`` is the first whole sign-off of the slice on the final
+RTL, which failed the fanout limit on clk_half's root delay buffer (19.11 mW).
+``power_top_1`` is the first whole sign-off of the top,
+stopped after an hour in the kit's extra DRC rules. ``record_1.3_slice`` and
+``record_1.3_top`` are the ``--record`` runs whose figures the release run
+compares (the slice's figures renewed by a ``--only`` run of the checks that
+make them), and the flat timing from which the deliverable table of release
+1.3 was generated.
+
