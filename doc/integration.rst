@@ -17,8 +17,81 @@ run is named. The figures were read on run ``record`` of commit ``8efa869``,
 whose design files are the same, and the release run reproduced every
 sign-off figure, the flat timing and the deliverable table exactly.
 Positions are in um from the block's origin, its lower left corner. Times are
-in ns. The sections Release 1.2 and Release 1.1 give what differs in those
+in ns. The sections Release 1.3, Release 1.2 and Release 1.1 give what differs in those
 releases.
+
+
+Release 1.3
+===========
+
+Release 1.3 lowers the block's power with the function, ports, pins, outline,
+supplies and SDC files of release 1.2 (specification, Clock gating and
+power). Registers that hold their value in most cycles sit behind
+integrated clock gates (``sg13g2_slgcp_1``), 33 in each slice and 74 at the
+top besides the divider's three, and each slice writes only the SRAMs whose
+part of a pixel word changes. Both levels are new layouts of the patched RTL,
+so the chip takes release 1.3 as a drop-in for 1.2. The figures below are
+from run ``record_1.3`` (``runs/power.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - power on the workload, slice
+     - 40.06 mW
+     - 19.08 mW
+   * - power on the workload, top with four slices
+     - 184.95 mW
+     - 92.24 mW
+   * - pins (LEF shapes, layers, positions), outline
+     - as in section Pins
+     - unchanged, checked by sign-off's frozen check at both levels
+   * - slice abstract (LEF)
+     - the spare slice
+     - size and all 105 pins (shapes, layers, directions) as in release 1.2; the pins' antenna figures and the obstructions follow the new routing
+   * - slice timing views
+     - the spare slice
+     - rewritten on the new slice; clock arrival at the slice's clk_core
+       pin about 0.7 ns later (the gates' cell and subtree)
+   * - clock gates
+     - the divider's three
+     - 33 in each slice, 77 at the top; every test enable is ``scan_en``
+   * - placed cells, slice and top
+     - 13,535 and 16,268
+     - 12,475 and 12,773, spares included
+   * - spare cells
+     - 7 clusters in each slice, 8 at the top
+     - 7 and 9, placed with the design, every logic cell within 299 um
+       (slice) and 272 um (top) of one
+   * - clk_core insertion at each slice, flat (slow)
+     - 2.40 ns
+     - 3.25 to 3.27 ns
+   * - worst setup, sign-off (slow)
+     - slice +0.295, top +0.166 ns
+     - slice +0.235, top +0.946 ns
+   * - worst hold, sign-off (fast)
+     - slice +0.072, top +0.089 ns
+     - slice +0.077, top +0.085 ns
+   * - static IR drop
+     - slice 0.040%, top 0.163%
+     - slice 0.021%, top 0.216%
+
+In mode shift ``scan_en`` opens every gate, so every flip-flop shifts on
+scan_clk as before, and the gates' latches are not on the chains. The chains
+keep their ports and their count; their lengths follow the new netlists and
+are given by the scan shift check of each level. A gate's enable is timed as
+a clock gating check at both corners. The slice's clock pins take longer to
+reach its registers, which the timing views carry, so the top balances its
+trees to them as before. ``make LEVEL=power_top handoff`` builds the views of
+release 1.3 into ``build/power_top/handoff/`` from the sign-off runs of both
+1.3 levels and holds them to each other as for the other releases.
+
+Release 1.3 is not signed off: the slice's mutant run catches 25 of 30 drawn
+mutants, one short of the bar, with the same bench as release 1.2
+(``signoff/pending``), and the top's sign-off is open with it.
 
 
 Release 1.2

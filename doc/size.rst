@@ -59,3 +59,13 @@ antenna diodes, 126 and 144). The top of release 1.2 synthesizes to 12,954
 standard cells and 2,361 registers, 52 cells more than release 1.1. The guard
 ECO adds none to the layout; it uses 17 spare gates and two spare flip-flops
 of the top (run ``record_1.2``, ``runs/eco_guard.rst``).
+
+Release 1.3 adds 33 clock gates to the slice and 74 to the top, and lets
+synthesis drop the load multiplexers of every gated register. The slice
+then synthesizes to 8,743 standard cells (183,334 um2, 2,485 registers, 33
+gates), 1,665 fewer than before, and the top to 9,170 (179,626 um2, 2,361
+registers, 77 gates with the divider's), 3,784 fewer than release 1.2's. Both
+levels are laid out again with the spares designed in: the slice places
+12,475 cells, 133 of them spares, and the top 12,773, 171 of them spares
+(run ``record_1.3``, ``runs/power.rst``).
+
