@@ -322,9 +322,9 @@ DRC_EXTRA ?= $(BUILD)/drc_extra
 
 drc_extra:
 	mkdir -p $(DRC_EXTRA)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN_NAME).toml > $(DRC_EXTRA)/$(DESIGN_NAME).toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(DESIGN_NAME).toml
-	signoff run $(DRC_EXTRA)/$(DESIGN_NAME).toml --only drc --out $(DRC_EXTRA)/run
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(SIGNOFF_NAME).toml > $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
+	signoff run $(DRC_EXTRA)/$(SIGNOFF_NAME).toml --only drc --out $(DRC_EXTRA)/run
 
 # supply current density from a sign-off run's static analysis, against the
 # technology LEF's DC limits
