@@ -1582,14 +1582,18 @@ Clock tree through the gates
 The gates are placed by the placer beside the registers that they drive, and
 the tree builder treats each gate as a sink of its clock's tree and its output
 as the root of a subtree. The gated subtrees are balanced against the free
-branches by the tree builder, and the layout flow changes nothing else in the
-released tree scripts. The gate's own delay (about 0.2 ns at the typical
-corner) takes the place of one buffer level, so the insertion delay stays
-near release 1.2's 3.4 ns, well inside the 5.1 ns limit. Skew is held to 0.5 ns
-within a slice and 0.8 ns across the block, and the slice's
-clk_half tree is still matched to clk_core at the crossing registers after
-the tree is built, so the 0.4 ns match at each crossing is measured through
-the gates, by the same project scripts as before.
+branches by the tree builder with the released tree settings. Inside the
+slice most clk_core leaves now lie behind a gate and its subtree, so the
+slice's own mean clk_core arrival rises from 1.1 to 1.8 ns at the slow corner,
+and the insertion at the slices, measured flat, from 2.4 to 3.3 ns, inside
+the 5.1 ns limit. Skew is held to 0.5 ns within a slice and 0.8 ns across the
+block. clk_half has no gate in the slice, so its tree is shorter than
+clk_core's by more than buffers at its root can add. Its root is therefore
+delayed with delay cells to meet clk_core, after its leaves are split over
+two buffers to keep the port within the fanout limit. The 0.4 ns match at
+each crossing is measured between registers by the same project scripts as
+before. A crossing that ends at a gate's enable is shown apart with its setup
+slack, because the gate's clock pin lies ahead of the registers' leaves.
 
 A gate's clock pin lies upstream of its registers by the subtree's delay,
 about 0.3 to 0.8 ns, so the clock gating check takes that much from the
@@ -1597,9 +1601,9 @@ enable's setup budget and adds it to its hold margin. Setup is checked at the
 slow corner and hold at the fast corner, as for every other register. The
 enables that come from a port (the slice's event register, the top's lane
 heads, the result stream and the host drain) are the latest. Their budgets are
-given per level above, and every one leaves more than 2.5 ns. A gate that
-drives ten registers or fewer still gets a tree buffer, because sign-off
-expects a built tree on every clock net.
+given per level above. In the layouts the worst gating setup is 2.1 ns in the
+slice and 1.2 ns at the top (an enable from an event input), and the worst
+gating hold 0.24 and 0.34 ns at the fast corner (power run record).
 
 Spare cells designed in
 -----------------------
