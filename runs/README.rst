@@ -48,6 +48,7 @@ power_slice_1       GDS, sign-off  0.234        0.000     0.053     -          0
 record_1.3_slice    GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``power.rst``
 power_top_1         GDS, sign-off  0.946        0.000     0.085     -          -     251,113   ``power.rst``
 record_1.3_top      GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``power.rst``
+release_1.3         GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``power.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -89,5 +90,8 @@ stopped after an hour in the kit's extra DRC rules. ``record_1.3_slice`` and
 ``record_1.3_top`` are the ``--record`` runs whose figures the release run
 compares (the slice's figures renewed by a ``--only`` run of the checks that
 make them), and the flat timing from which the deliverable table of release
-1.3 was generated.
+1.3 was generated. ``release_1.3`` is the ``make signoff --release``
+of commit ``8f44d47`` on a clean checkout, whose 1.3 figures equal those of
+the record runs; its row gives the top, and the slice's figures are those of
+``record_1.3_slice``.
 
