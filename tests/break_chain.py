@@ -23,6 +23,10 @@ The first netlist is the one copied, the others are read as scan_shift.py reads 
           RESET_B
   For the last three, a flop from the middle on whose net on that pin comes from no tie cell
   gives the net, since a flop without reset has its RESET_B on a tie-high cell.
+  gate_test
+          the test enable (SCE) of the clock gate that clocks the middle flop is tied low, so
+          the registers behind it shift only in cycles whose functional enable is high. Where
+          no gate clocks the middle flop, the next gated flop of the chain is taken.
 
 --spare takes the rules that scan_shift.py is given, so that a netlist with spare flops
 reads as sound before it is broken."""
@@ -36,13 +40,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 
 DEFAULT_CHAIN = {"slice": 3, "top": 18}
+CLOCK_GATE = "sg13g2_slgcp_1"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", choices=sorted(DEFAULT_CHAIN), required=True)
     parser.add_argument("--fault", choices=("cut", "swap", "enable", "plain", "bypass", "spare_clock", "spare_data",
-                                            "spare_reset"),
+                                            "spare_reset", "gate_test"),
                         required=True)
     parser.add_argument("--chain", type=int, help="chain to break (3 at the slice, 18 at the top if not given)")
     parser.add_argument("--spare", type=netlist.spare_rule, action="append", default=[], metavar="PREFIX=REASON")
@@ -93,6 +98,11 @@ def main():
         net = text[start:end]
         text = netlist.connect(text, spares[0], pin, net)
         change = f"spare {spares[0]}: {pin} on {net.strip()}, the {pin} net of {target}"
+    elif arguments.fault == "gate_test":
+        gate, target = clock_gate(modules, module, library, chains[index], target)
+        text = netlist.add_tie(text, module, "sg13g2_tielo", "L_LO", "broken_chain_low")
+        text = netlist.connect(text, gate, "SCE", "broken_chain_low")
+        change = f"clock gate {gate} of {target}: SCE tied low"
     elif arguments.fault == "plain":
         start, end = netlist.pin_text(text, target, "CLK")
         clock = text[start:end]
@@ -134,6 +144,32 @@ def live_source(modules, name, library, chain, start, pin):
         if driver is not None and driver[0].cell not in (netlist.TIE_LOW, netlist.TIE_HIGH):
             return flop
     raise netlist.NetlistError(f"no flop of chain {chain.index} has a {pin} net from a gate")
+
+
+def clock_gate(modules, name, library, chain, start):
+    """The first flop from start on whose clock comes through the tree's buffers and inverters
+    from a clock gate, and that gate."""
+    library = dict(library)
+    if "edh_slice" in modules:
+        block = modules["edh_slice"]
+        library["edh_slice"] = {port: block.directions[port] for port in block.ports}
+    module = modules[name]
+    nets = netlist.Connectivity(module, library)
+    named = {instance.name: instance for instance in module.instances}
+    flops = chain.flops
+    for flop in flops[flops.index(start):] + flops[:flops.index(start)]:
+        net = named[flop].net("CLK")
+        for _ in range(64):
+            driver = nets.drivers.get(net)
+            if driver is None:
+                break
+            instance, _ = driver
+            if instance.cell == CLOCK_GATE:
+                return instance.name, flop
+            if not (netlist.BUFFER.match(instance.cell) or netlist.INVERTER.match(instance.cell)):
+                break
+            net = instance.net("A")
+    raise netlist.NetlistError(f"no flop of chain {chain.index} is clocked through a {CLOCK_GATE}")
 
 
 def bypassed(chain, start, spare_prefixes):
