@@ -159,7 +159,7 @@ GATE_NETLISTS_top = $(GATES)/edh_top.v $(SLICE_GATES)
 GATE_NETLISTS ?= $(GATE_NETLISTS_$(LEVEL))
 GATE_CHECK = $(PIN_CPUS) python3
 
-.PHONY: gate_netlist scan_shift scan_shift_bad four_state four_state_bad
+.PHONY: gate_netlist scan_shift scan_shift_bad scan_shift_gate_bad four_state four_state_bad
 
 gate_netlist:
 	mkdir -p $(GATES)
@@ -184,6 +184,15 @@ scan_shift_bad:
 	    $(GATES)/scan_shift_$$fault/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "scan_shift_bad: $$fault gave exit $$status, 1 expected"; exit 1; }; \
 	done
+
+# A copy in which the clock gate of a chain's middle flop has its test enable
+# tied low must fail the check itself (exit 1). Release 1.3 has the gates.
+scan_shift_gate_bad:
+	$(GATE_CHECK) tests/break_chain.py --level $(LEVEL) $(SPARE_OPTION) --fault gate_test \
+	  --out $(GATES)/scan_shift_gate_test/netlist.v $(GATE_NETLISTS)
+	status=0; $(GATE_CHECK) tests/scan_shift.py --level $(LEVEL) $(SPARE_OPTION) --out $(GATES)/scan_shift_gate_test \
+	  $(GATES)/scan_shift_gate_test/netlist.v $(wordlist 2,2,$(GATE_NETLISTS)) || status=$$?; \
+	[ $$status -eq 1 ] || { echo "scan_shift_gate_bad: exit $$status, 1 expected"; exit 1; }
 
 four_state:
 	$(GATE_CHECK) tests/four_state.py --level $(LEVEL) --out $(GATES)/four_state $(GATE_NETLISTS)
@@ -323,6 +332,7 @@ DRC_EXTRA ?= $(BUILD)/drc_extra
 drc_extra:
 	mkdir -p $(DRC_EXTRA)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(SIGNOFF_NAME).toml > $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
+	grep -q '^\[decks\]' $(DRC_EXTRA)/$(SIGNOFF_NAME).toml || printf '\n[decks]\nextra_rules = true\n' >> $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
 	signoff run $(DRC_EXTRA)/$(SIGNOFF_NAME).toml --only drc --out $(DRC_EXTRA)/run
 
@@ -428,10 +438,12 @@ signoff_power:
 	$(MAKE) LEVEL=power_top synth floorplan place check_placed check_floorplan route finish
 	$(call wait_for,spares_slice)
 	signoff run signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=power_slice drc_extra || echo "edh_slice_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(call wait_for,guard)
 	signoff run signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift four_state current_density check_outline power_spares power_gate_timing antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=power_top drc_extra || echo "edh_top_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top handoff || echo "hand-off views of release 1.3" >> $(SIGNOFF_MISSES)
 
