@@ -4,7 +4,8 @@ POWER_DIR = build/power
 POWER_SRC = $(POWER_DIR)/src
 # patches in the order in which they apply
 POWER_PATCHES ?= eco/mask_rtl.patch eco/mask_model.patch eco/mask_tb.patch \
-  eco/guard_rtl.patch eco/guard_model.patch eco/guard_tb.patch eco/power_rtl.patch
+  eco/guard_rtl.patch eco/guard_model.patch eco/guard_tb.patch eco/power_rtl.patch \
+  eco/power_tb.patch
 
 .PHONY: power_src power_pins power_check_floorplan power_gate_timing power_spares power_spares_bad power_picture
 
