@@ -1,7 +1,7 @@
 diff -ruN a/tb/edh_slice_tb.sv b/tb/edh_slice_tb.sv
 --- a/tb/edh_slice_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/edh_slice_tb.sv	2026-12-24 04:59:55.649107794 +0000
-@@ -0,0 +1,632 @@
++++ b/tb/edh_slice_tb.sv	2026-12-24 05:29:40.856106025 +0000
+@@ -0,0 +1,631 @@
 +`timescale 1ns/1ps
 +
 +module edh_slice_tb;
@@ -71,8 +71,8 @@ diff -ruN a/tb/edh_slice_tb.sv b/tb/edh_slice_tb.sv
 +      phase_half <= ~phase_half;
 +  end
 +
-+  // clk_half is clk_core gated by the phase, latched while clk_core is low, and it passes every
-+  // edge in test_mode. Both clocks are set in one process so that they rise in the same time step.
++  // both clocks are set in one process, so that clk_half rises in the time step of clk_core and
++  // its registers see the values from before the edge
 +  initial begin
 +    clk_core = 1'b0;
 +    clk_half = 1'b0;
@@ -375,8 +375,8 @@ diff -ruN a/tb/edh_slice_tb.sv b/tb/edh_slice_tb.sv
 +      fail($sformatf("ev_ready %b res_valid %b not cleared at once by rst_n", ev_ready, res_valid));
 +  end
 +
-+  // Core edge R is the second edge after rst_n rises, or the rise itself in test_mode, where the
-+  // synchronizers pass the pin. The registers act from R+1.
++  // R is the second clk_core edge after rst_n rises, and in test_mode, where the synchronizers
++  // pass the pin, the last edge before the rise
 +  always @(posedge rst_n) begin
 +    release_in_test = test_mode;
 +    release_edge = core_edge + (test_mode ? 0 : 2);
@@ -479,9 +479,8 @@ diff -ruN a/tb/edh_slice_tb.sv b/tb/edh_slice_tb.sv
 +    queue_groups(groups, count, step * 7 % PIXELS);
 +  endfunction
 +
-+  // a halving that changes the counts held in SRAM part 2 (c[0], c[1] and the low bits of c[2])
-+  // while the saturating bin's own counts lie in part 3: three photons in bin 1, then bin 4 (pixel
-+  // 90) or bin 3 (pixel 91) past 31. Three fillers between them make the reads come from the SRAM.
++  // a halving in bin 4 (pixel 90) or bin 3 (pixel 91) must also rewrite the counts of bin 1 in
++  // SRAM part 2, and fillers put the pixels' reads on the SRAM
 +  function automatic void sram_part_group(int spacing);
 +    for (int i = 0; i < 15; i++) begin
 +      push_photon(90, (i < 3) ? 768 : 2300);
@@ -635,8 +634,8 @@ diff -ruN a/tb/edh_slice_tb.sv b/tb/edh_slice_tb.sv
 +
 +endmodule
 diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
---- a/tb/edh_tb.sv	2026-12-24 04:59:55.646933013 +0000
-+++ b/tb/edh_tb.sv	2026-12-24 04:59:55.649046559 +0000
+--- a/tb/edh_tb.sv	2026-12-24 05:29:40.849064882 +0000
++++ b/tb/edh_tb.sv	2026-12-24 05:29:40.855943600 +0000
 @@ -276,6 +276,7 @@
        "lane_order":   lane_order_gate(frame, gate);
        "mask":         mask_gate(frame, gate);
@@ -645,14 +644,12 @@ diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
        default:        stream_mixed(40 + random_below(30));
      endcase
    endfunction
-@@ -726,6 +727,24 @@
+@@ -726,6 +727,22 @@
      end
    endfunction
  
-+  // a halving that must rewrite SRAM part 2: in every gate, three photons in bin 1 and then twelve
-+  // in bin 4 (local pixel 90) or bin 3 (local pixel 91) of each slice, so that every sixteenth
-+  // photon in the upper bin halves counts of bin 1, which part 2 holds. Three fillers keep the
-+  // photons of one pixel five slots apart, so their reads come from the SRAM.
++  // a halving in bin 4 (local pixel 90) or bin 3 (local pixel 91) must also rewrite the counts of
++  // bin 1 in SRAM part 2, and fillers put the pixels' reads on the SRAM
 +  int sram_part_halved;
 +
 +  function automatic void sram_part_gate(int frame, int gate);
@@ -670,7 +667,7 @@ diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
    // words that follow a lane's end-of-gate word
    function automatic void after_gate(int frame, int gate);
      if (test_name == "config" && frame == 0 && gate == 7)
-@@ -830,6 +849,9 @@
+@@ -830,6 +847,9 @@
      if (test_name == "mask" && mask_watched[index] && word[48] == mask_expected(index))
        fail($sformatf("mask: pixel %0d in frame %0d has active %0b, expected %0b", index, frames_received, word[48], !mask_expected(index)));
  
@@ -680,7 +677,7 @@ diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
      if (index == 0)
        first_transfer_half = half_cycle;
      if (index == FRAME_WORDS - 1) begin
-@@ -1610,6 +1632,20 @@
+@@ -1610,6 +1630,20 @@
        fail($sformatf("guard: the lanes took at most %0d photons in consecutive cycles, not the full rate", streak));
    endtask
  
@@ -701,7 +698,7 @@ diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
    // the runs named in +then, each after both resets
    task automatic run_chain(string names);
      int first;
-@@ -1621,6 +1657,13 @@
+@@ -1621,6 +1655,13 @@
          continue;
        name = names.substr(first, i - 1);
        first = i + 1;
@@ -715,7 +712,7 @@ diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
        if (name != "mask" && name != "guard") begin
          fail($sformatf("unknown test %s after %s", name, test_name));
          return;
-@@ -1737,6 +1780,7 @@
+@@ -1737,6 +1778,7 @@
        "lane_order":   run_lane_order();
        "mask":         run_mask();
        "guard":        run_guard();
