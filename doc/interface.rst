@@ -294,10 +294,12 @@ slice's result registers, is split evenly at 8.0 ns.
 ``ev_ready`` is low while the slice is in reset, while the initializer runs
 after each release, and from the cycle after a frame marker is taken
 until the 512th result has entered the slice's eight-entry result queue.
-Otherwise it is high, and the slice takes one word per cycle. Up to eight
+Otherwise it is high, and the slice takes one word per cycle. Up to ten
 results can therefore still be on their way to ``res_`` when events of the
-next frame are taken, which cannot change them. The slice sends 512 results per frame, one per pixel in
-ascending local order, and it can send one every second clk_half cycle.
+next frame are taken: eight in the queue, one in the result port's hand-off
+register and one on ``res_data``. Events cannot change them. The slice sends
+512 results per frame, one per pixel in ascending local order, and it can
+send one every second clk_half cycle.
 ``res_ready`` may be low in any cycle, and the slice then holds its word.
 
 

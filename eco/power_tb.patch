@@ -10,7 +10,7 @@ diff -ruN a/tb/edh_slice_tb.sv b/tb/edh_slice_tb.sv
 +  import edh_model_pkg::*;
 +
 +  localparam int PIXELS            = 512;
-+  localparam int UNTAKEN_LIMIT     = 8;
++  localparam int UNTAKEN_LIMIT     = 10;
 +  localparam int INIT_CYCLES       = 512;
 +  localparam int INIT_LATENCY      = 3;
 +  localparam int CORE_RESET_CYCLES = 8;
