@@ -720,3 +720,315 @@ diff -ruN a/tb/edh_tb.sv b/tb/edh_tb.sv
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
  
+diff -ruN a/tb/edh_top_reset_tb.sv b/tb/edh_top_reset_tb.sv
+--- a/tb/edh_top_reset_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/edh_top_reset_tb.sv	2026-12-24 05:43:06.310808878 +0000
+@@ -0,0 +1,308 @@
++`timescale 1ns/1ps
++
++module edh_top_reset_tb;
++
++  localparam real PT_PERIOD_NS      = 10.0;
++  localparam int  CORE_RESET_CYCLES = 8;
++  localparam int  PT_RESET_EDGES    = 3;
++  localparam int  SYNC_STAGES       = 2;
++  localparam int  RELEASE_EDGE      = 2;
++  localparam int  READY_LIMIT       = 12;
++
++  string test_name;
++  real   period_ns;
++
++  logic         clk_core;
++  logic         clk_pt;
++  logic         rst_n;
++  logic         rst_pt_n;
++  logic [3:0]   ev_ready;
++  logic [73:0]  pt_in;
++  logic [73:0]  pt_out;
++  logic         host_valid;
++  logic [63:0]  host_data;
++  logic         shot_fire;
++  logic         shot_gate;
++  logic         shot_group;
++  logic         shot_frame;
++  logic         phase_half;
++  logic         phase_qtr;
++  logic         test_mode;
++  logic [19:0]  scan_out;
++
++  edh_top dut (
++    .clk_core   (clk_core),
++    .rst_n      (rst_n),
++    .ev_valid   (4'b0000),
++    .ev_data    (104'd0),
++    .ev_ready   (ev_ready),
++    .clk_pt     (clk_pt),
++    .rst_pt_n   (rst_pt_n),
++    .pt_in      (pt_in),
++    .pt_out     (pt_out),
++    .host_valid (host_valid),
++    .host_data  (host_data),
++    .host_ready (1'b1),
++    .shot_fire  (shot_fire),
++    .shot_gate  (shot_gate),
++    .shot_group (shot_group),
++    .shot_frame (shot_frame),
++    .shot_sync  (1'b0),
++    .phase_half (phase_half),
++    .phase_qtr  (phase_qtr),
++    .scan_en    (1'b0),
++    .test_mode  (test_mode),
++    .scan_in    (20'd0),
++    .scan_out   (scan_out)
++  );
++
++  // clocks
++  initial begin
++    clk_core = 1'b0;
++    period_ns = 8.0;
++    void'($value$plusargs("period_ns=%f", period_ns));
++    forever #(period_ns / 2.0) clk_core = ~clk_core;
++  end
++
++  initial begin
++    clk_pt = 1'b0;
++    #1.7;
++    forever #(PT_PERIOD_NS / 2.0) clk_pt = ~clk_pt;
++  end
++
++  // errors and end of run
++  int    errors;
++  string first_error;
++
++  function automatic void fail(string message);
++    errors++;
++    if (errors == 1)
++      first_error = message;
++    if (errors <= 12)
++      $display("ERROR at %0t ps: %s", $time, message);
++  endfunction
++
++  task automatic finish_run();
++    if (errors > 0) begin
++      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
++      $fatal(1, "edh_top_reset_tb: %0d errors", errors);
++    end
++    $display("BENCH PASS");
++    $finish;
++  endtask
++
++  // monitor state, with outputs judged in reset from the second reset on
++  bit     judged;
++  bit     release_in_test;
++  bit     phases_judged;
++  bit     pt_checking;
++  longint core_edge;
++  int     release_edges;
++  int     ready_edge;
++
++  function automatic bit outputs_low();
++    return {ev_ready, host_valid, shot_fire, shot_gate, shot_group, shot_frame, phase_half, phase_qtr} === '0;
++  endfunction
++
++  function automatic string output_text();
++    return $sformatf("ev_ready %b host_valid %b shot %b%b%b%b phase_half %b phase_qtr %b", ev_ready, host_valid,
++                     shot_fire, shot_gate, shot_group, shot_frame, phase_half, phase_qtr);
++  endfunction
++
++  always @(posedge clk_core) begin
++    core_edge++;
++
++    if (!rst_n) begin
++      release_edges = 0;
++      if (judged && !outputs_low())
++        fail($sformatf("%s while rst_n is low", output_text()));
++    end else begin
++      release_edges++;
++
++      // the frame stays closed, so the lanes are ready from their first high edge on
++      if (ready_edge == 0) begin
++        if (ev_ready !== 4'b0000) begin
++          ready_edge = release_edges;
++          if (ev_ready !== 4'b1111)
++            fail($sformatf("ev_ready %b at the first edge that raised it, %0d after rst_n rose", ev_ready, release_edges));
++        end else if (release_edges >= READY_LIMIT) begin
++          ready_edge = -1;
++          fail($sformatf("ev_ready still low %0d edges after rst_n rose", release_edges));
++        end
++      end else if (ready_edge > 0 && ev_ready !== 4'b1111) begin
++        fail($sformatf("ev_ready %b %0d edges after rst_n rose, high expected while the frame is closed", ev_ready, release_edges));
++      end
++
++      // no frame starts with shot_sync low
++      if ({host_valid, shot_fire, shot_gate, shot_group, shot_frame} !== 5'b00000)
++        fail($sformatf("host_valid %b shot %b%b%b%b with no frame started", host_valid, shot_fire, shot_gate, shot_group, shot_frame));
++
++      // phases after a functional release, first high at R+2 and R+4
++      if (phases_judged && (phase_half !== (release_edges >= RELEASE_EDGE + 2 && (release_edges - RELEASE_EDGE) % 2 == 0) ||
++                            phase_qtr !== (release_edges >= RELEASE_EDGE + 4 && (release_edges - RELEASE_EDGE) % 4 == 0)))
++        fail($sformatf("phase_half %b phase_qtr %b at edge R+%0d", phase_half, phase_qtr, release_edges - RELEASE_EDGE));
++    end
++
++    if (errors >= 12)
++      finish_run();
++  end
++
++  always @(negedge rst_n) begin
++    #0.5;
++    if (judged && !outputs_low())
++      fail($sformatf("%s 0.5 ns after rst_n fell", output_text()));
++  end
++
++  always @(posedge rst_n) begin
++    release_in_test = test_mode;
++    phases_judged = !test_mode;
++  end
++
++  always @(posedge test_mode)
++    phases_judged = 0;
++
++  // pass-through reference, whose synchronizer test_mode bypasses
++  logic [1:0]  pt_sync;
++  logic [73:0] pt_stage [3];
++  int unsigned pt_rng;
++
++  always @(posedge clk_pt or negedge rst_pt_n) begin
++    if (!rst_pt_n) begin
++      pt_sync <= 2'b00;
++      pt_stage[0] <= '0;
++      pt_stage[1] <= '0;
++      pt_stage[2] <= '0;
++    end else begin
++      pt_sync <= {pt_sync[0], 1'b1};
++      if (test_mode || pt_sync[1]) begin
++        pt_stage[0] <= pt_in;
++        pt_stage[1] <= pt_stage[0];
++        pt_stage[2] <= pt_stage[1];
++      end
++    end
++  end
++
++  always @(posedge clk_pt) begin
++    if (pt_checking && pt_out !== pt_stage[2])
++      fail($sformatf("pt_out %h, expected %h (test_mode %b)", pt_out, pt_stage[2], test_mode));
++  end
++
++  always @(negedge clk_pt) begin
++    pt_rng = pt_rng * 1103515245 + 12345;
++    pt_in <= {pt_rng[15:6], pt_rng, ~pt_rng};
++  end
++
++  always @(negedge rst_pt_n) begin
++    #0.5;
++    if (pt_checking && pt_out !== '0)
++      fail("pt_out not cleared 0.5 ns after rst_pt_n fell");
++  end
++
++  // resets, changed away from the clock edges
++  task automatic mid_cycle(int cycles);
++    repeat (cycles) @(posedge clk_core);
++    #(period_ns * 0.4);
++  endtask
++
++  // three clk_pt edges, so that a fall at any phase holds rst_pt_n for two cycles
++  task automatic pt_reset();
++    rst_pt_n = 1'b0;
++    repeat (PT_RESET_EDGES) @(posedge clk_pt);
++    #(PT_PERIOD_NS * 0.3);
++    rst_pt_n = 1'b1;
++  endtask
++
++  task automatic both_reset(int cycles);
++    rst_n = 1'b0;
++    ready_edge = 0;
++    fork
++      pt_reset();
++    join_none
++    mid_cycle(cycles);
++    rst_n = 1'b1;
++    wait (rst_pt_n === 1'b1);
++  endtask
++
++  task automatic wait_ready();
++    while (ready_edge == 0)
++      @(posedge clk_core);
++  endtask
++
++  // edges from the rise of rst_n to the first high of ev_ready
++  int ready_functional;
++  int ready_test_mode;
++  int ready_after_test;
++
++  task automatic run_test_reset();
++    ready_functional = ready_edge;
++    if (ready_functional != RELEASE_EDGE + 2)
++      fail($sformatf("ev_ready first high %0d edges after rst_n rose, %0d expected (R+2)", ready_functional, RELEASE_EDGE + 2));
++    mid_cycle(20);
++
++    // reset in test_mode, with the design idle
++    test_mode = 1'b1;
++    mid_cycle(8);
++    both_reset(CORE_RESET_CYCLES);
++    wait_ready();
++    ready_test_mode = ready_edge;
++    if (!release_in_test)
++      fail("test_reset: the release was not made in test_mode");
++
++    // the synchronizers pass the pin, so their two stages no longer delay the release
++    if (ready_test_mode != ready_functional - SYNC_STAGES)
++      fail($sformatf("test_reset: in test_mode ev_ready rose %0d edges after rst_n rose, %0d expected with the synchronizers bypassed",
++                     ready_test_mode, ready_functional - SYNC_STAGES));
++    mid_cycle(20);
++
++    // back to mode func
++    test_mode = 1'b0;
++    mid_cycle(8);
++    both_reset(CORE_RESET_CYCLES);
++    wait_ready();
++    ready_after_test = ready_edge;
++    if (ready_after_test != ready_functional)
++      fail($sformatf("test_reset: after test_mode ev_ready rose %0d edges after rst_n rose, %0d at the first reset",
++                     ready_after_test, ready_functional));
++    mid_cycle(20);
++  endtask
++
++  initial begin
++    #20us;
++    fail("watchdog: the run did not finish in 20 us");
++    finish_run();
++  end
++
++  initial begin
++    errors = 0;
++    test_name = "test_reset";
++    void'($value$plusargs("test=%s", test_name));
++    judged = 0;
++    phases_judged = 0;
++    pt_checking = 0;
++    core_edge = 0;
++    release_edges = 0;
++    ready_edge = 0;
++    pt_rng = 32'h5eed_0001;
++    test_mode = 1'b0;
++
++    // both resets fall after time 0, so that the asynchronous clears see an edge, and the first
++    // is held one cycle longer because it does not fall in mid-cycle
++    rst_n = 1'b1;
++    rst_pt_n = 1'b1;
++    #1;
++    both_reset(CORE_RESET_CYCLES + 1);
++    wait_ready();
++    judged = 1;
++    pt_checking = 1;
++
++    case (test_name)
++      "test_reset": run_test_reset();
++      default:      fail($sformatf("unknown test %s", test_name));
++    endcase
++
++    $display("run %s: ev_ready first high %0d, %0d and %0d clk_core edges after rst_n rose (func, test_mode, func), %0d clk_core cycles",
++             test_name, ready_functional, ready_test_mode, ready_after_test, core_edge);
++    finish_run();
++  end
++
++endmodule
