@@ -92,3 +92,24 @@ reason = "in test mode the synchronizers are bypassed and the tester holds rst_n
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# The slice bench watches the slice's own ports, which the top bench may not
+# reach. Sign-off counts these runs for coverage and mutants outside a release.
+[[extra_bench]]
+top = "edh_slice_tb"
+files = ["build/power/src/model/edh_model_pkg.sv", "build/power/src/tb/edh_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=frames", "+test=sram_part", "+test=test_reset"]
+
+# the top bench's run of a halving that must rewrite SRAM part 2, beyond its twelve runs
+[[extra_bench]]
+top = "edh_tb"
+files = ["build/power/src/rtl/lib/edh_sram_1p1024x64.sv", "build/power/src/rtl/top/edh_clock_divider.sv",
+         "build/power/src/rtl/top/edh_config.sv", "build/power/src/rtl/top/edh_lane_input.sv",
+         "build/power/src/rtl/top/edh_crossbar.sv", "build/power/src/rtl/top/edh_event_fifo.sv",
+         "build/power/src/rtl/top/edh_shot_sequencer.sv", "build/power/src/rtl/top/edh_result_collector.sv",
+         "build/power/src/rtl/top/edh_result_buffer.sv", "build/power/src/rtl/top/edh_pass_through.sv",
+         "build/power/src/rtl/top/edh_top.sv", "build/power/src/model/edh_model_pkg.sv",
+         "build/power/src/tb/edh_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sram_part"]
