@@ -106,3 +106,19 @@ scheme = "other"
 from = ["rst_n", "rst_pt_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset pins past the synchronizers, and the tester holds them high during shift"
+
+# The top bench ties test_mode low in its instance, so the reset in test_mode
+# has a bench of its own. Sign-off counts extra benches for coverage and
+# mutants outside a release.
+[[extra_bench]]
+top = "edh_top_reset_tb"
+files = ["build/power/src/model/edh_model_pkg.sv", "build/power/src/tb/edh_top_reset_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=test_reset"]
+
+# the top bench's run of a halving that must rewrite SRAM part 2, beyond its twelve runs
+[[extra_bench]]
+top = "edh_tb"
+files = ["build/power/src/model/edh_model_pkg.sv", "build/power/src/tb/edh_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sram_part"]
