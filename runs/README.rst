@@ -49,6 +49,8 @@ record_1.3_slice    GDS, sign-off  0.235        0.000     0.077     -          0
 power_top_1         GDS, sign-off  0.946        0.000     0.085     -          -     251,113   ``power.rst``
 record_1.3_top      GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``power.rst``
 release_1.3         GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``power.rst``
+record_1.3b_slice   GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``bench_1.3.rst``
+record_1.3b_top     GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``bench_1.3.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -94,4 +96,9 @@ make them), and the flat timing from which the deliverable table of release
 of commit ``8f44d47`` on a clean checkout, whose 1.3 figures equal those of
 the record runs; its row gives the top, and the slice's figures are those of
 ``record_1.3_slice``.
+
+``record_1.3b_slice`` and ``record_1.3b_top`` are whole ``--record`` runs of
+both 1.3 levels on the same layouts with the bench additions of release 1.3
+as extra benches. Both passed, and they wrote the same figures as
+``record_1.3``.
 
