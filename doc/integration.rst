@@ -89,9 +89,12 @@ trees to them as before. ``make LEVEL=power_top handoff`` builds the views of
 release 1.3 into ``build/power_top/handoff/`` from the sign-off runs of both
 1.3 levels and holds them to each other as for the other releases.
 
-Release 1.3 is not signed off: the slice's mutant run catches 25 of 30 drawn
-mutants, one short of the bar, with the same bench as release 1.2
-(``signoff/pending``), and the top's sign-off is open with it.
+Release 1.3 passes sign-off at both levels when the bench additions of
+release 1.3 count, but not at a release, where only the design's own bench
+counts. That bench reaches the slice only through the top's ports and
+catches 25 of the slice's 30 drawn mutants, one short of the bar, and the
+top fails its levels check with the slice. The slice bench that catches the
+26th holds the slice's ports to their rules (interface, Slice ports).
 
 
 Release 1.2
