@@ -51,6 +51,7 @@ record_1.3_top      GDS, sign-off  0.946        0.000     0.085     -          0
 release_1.3         GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``power.rst``
 record_1.3b_slice   GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``bench_1.3.rst``
 record_1.3b_top     GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``bench_1.3.rst``
+release_1.3b        GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``bench_1.3.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -100,5 +101,8 @@ the record runs; its row gives the top, and the slice's figures are those of
 ``record_1.3b_slice`` and ``record_1.3b_top`` are whole ``--record`` runs of
 both 1.3 levels on the same layouts with the bench additions of release 1.3
 as extra benches. Both passed, and they wrote the same figures as
-``record_1.3``.
+``record_1.3``. ``release_1.3b`` is the ``make signoff --release`` of commit
+``bed75c8`` on a clean checkout, which rebuilt every layout and gave the same
+figures. Only the design's own bench counts there, so both 1.3
+configurations failed (the slice's mutants and the top's levels check).
 

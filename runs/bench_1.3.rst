@@ -42,8 +42,7 @@ Results
 Sign-off runs ``record_1.3b_slice`` and ``record_1.3b_top`` (``--record``,
 whole, on the layouts of ``record_1.3``, 10 min 45 s and 12 min 37 s on
 eleven cores). A release counts the main bench alone, so the middle column
-is what binds there. Its verdicts are those that the release run is
-expected to give.
+is what binds there.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +78,11 @@ expected to give.
      - 100% (245 of 245)
    * - slice verdict
      - OPEN (mutants)
-     - FAIL at a release (mutants)
+     - FAIL at a release (mutants), ``release_1.3b``
      - PASS, 29 checks
    * - top verdict
      - OPEN (levels)
-     - FAIL at a release (levels)
+     - FAIL at a release (levels), ``release_1.3b``
      - PASS, 30 checks
 
 The twelve runs of the main bench took 8.2 s of simulation in Verilator on
@@ -107,6 +106,22 @@ The kit's extra DRC rules now run in ``make signoff`` on both 1.3 levels
 (``make drc_extra``). On the slice they passed in 608 s on three cores::
 
   PASS  drc          3 of 3 items passed, 608 s
+
+Release run
+-----------
+
+``release_1.3b`` is one ``make signoff SIGNOFF_FLAGS=--release`` of commit
+``bed75c8`` on a clean checkout with an empty ``build/``, 101 min 50 s on
+twelve cores. Releases 1.0 to 1.2 passed in all six configurations, and
+every project script passed. Both 1.3 configurations failed as expected,
+since a release counts the design's own bench alone::
+
+  SIGNOFF FAIL edh_slice_power: 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+  SIGNOFF FAIL edh_top_power: 31 passed; failed: levels; not applicable: rebuilt, faults
+
+Its record check passed at both 1.3 levels against ``record_1.3b``. The
+kit's extra DRC rules passed on the slice in 468 s and on the top in 845 s,
+and the scan check's gate case failed on both levels as it must.
 
 What stays open
 ---------------
