@@ -130,7 +130,9 @@ What stays open
   slice's ports, so the slice's mutant figure there stays 25 of 30 and both
   1.3 configurations fail at a release (section Release 1.3 of the README).
 * The extra benches do not run in sign-off's bench check or its gate-level
-  runs. The slice bench was run once by hand on the synthesized 1.3 slice in
-  the four-state simulator (``tb/README.rst``), not on the routed netlist.
+  runs. They were run by hand in the four-state simulator on the netlists of
+  ``release_1.3b`` (synthesized and routed slice, routed top) and passed, and
+  a routed slice with one part flag's flip-flop tied low failed
+  (``tb/README.rst``). No make target repeats these runs.
 * The record runs found no lock to compare with, so their lock check was not
   applicable. The release run compares it.
