@@ -725,13 +725,23 @@ is released.
      - Zero while ``rst_pt_n`` is in reset.
      - Stage 3 of the pass-through.
    * - slice ``ev_ready``
-     - Low.
+     - Low from the moment ``rst_n`` falls.
      - Low while the initializer runs, then high.
    * - slice ``res_valid``
-     - Low.
+     - Low from the moment ``rst_n`` falls, also in the middle of a
+       transfer.
      - Low until the first extraction.
+   * - slice ``res_data``
+     - Not reset. It holds its last word, which has no meaning while
+       ``res_valid`` is low.
+     - Changes only with a new result.
 
-No port takes a transfer while the logic behind it is in reset. The TDC lanes
+The slice's ``ev_ready`` and ``res_valid`` fall with no clock edge, in
+functional mode and in ``test_mode`` alike, because both registers are cleared
+through the asynchronous assertion of the slice's synchronizers. A result that
+is on ``res_data`` when ``rst_n`` falls is dropped, and the collector, which
+the same pin resets, does not wait for it. No port takes a transfer while the
+logic behind it is in reset. The TDC lanes
 need not be reset with ``rst_n``. The words that they still deliver for a gate
 opened before the reset are dropped, because the frame is closed and the
 first frame starts only after the lanes have been quiet.
