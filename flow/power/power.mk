@@ -77,3 +77,18 @@ power_spares_bad:
 	status=0; $(MAKE) LEVEL=$(FLOW_LEVEL) power_spares SPARES_CHECK_DB=$(RESULTS)/3_place.odb || status=$$?; \
 	[ $$status -ne 0 ] || { echo "power_spares_bad: the check passed"; exit 1; }
 endif
+
+# Slice 0's traffic in the top bench's workload run, which the slice bench
+# replays. The check rebuilds it and fails where it differs from the committed file.
+SLICE_STREAM = tb/edh_slice_workload.txt
+
+.PHONY: slice_stream slice_stream_check
+
+slice_stream:
+	$(MAKE) LEVEL=power power_src
+	$(PIN_CPUS) python3 tests/slice_stream.py --jobs $(THREADS) --out $(SLICE_STREAM)
+
+slice_stream_check:
+	$(MAKE) LEVEL=power power_src
+	$(PIN_CPUS) python3 tests/slice_stream.py --jobs $(THREADS) --out build/slice_stream/check.txt
+	cmp $(SLICE_STREAM) build/slice_stream/check.txt || { echo "slice_stream_check: $(SLICE_STREAM) is not what its generator writes"; exit 1; }

@@ -1,0 +1,17 @@
+// clock gate cell of the kit, as its function, for the stream recorder
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = GATE || SCE;
+
+  assign GCLK = CLK && enable;
+
+endmodule
