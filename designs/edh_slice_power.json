@@ -32,39 +32,29 @@
     "sync": false
   },
   "bench": {
-    "top": "edh_tb",
+    "top": "edh_slice_tb",
     "files": [
-      "build/power/src/rtl/lib/edh_sram_1p1024x64.sv",
-      "build/power/src/rtl/top/edh_clock_divider.sv",
-      "build/power/src/rtl/top/edh_config.sv",
-      "build/power/src/rtl/top/edh_lane_input.sv",
-      "build/power/src/rtl/top/edh_crossbar.sv",
-      "build/power/src/rtl/top/edh_event_fifo.sv",
-      "build/power/src/rtl/top/edh_shot_sequencer.sv",
-      "build/power/src/rtl/top/edh_result_collector.sv",
-      "build/power/src/rtl/top/edh_result_buffer.sv",
-      "build/power/src/rtl/top/edh_pass_through.sv",
-      "build/power/src/rtl/top/edh_top.sv",
       "build/power/src/model/edh_model_pkg.sv",
-      "build/power/src/tb/edh_tb.sv"
+      "build/power/src/tb/edh_slice_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tb/edh_slice_workload.txt"
+    ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=frames",
+      "+test=sram_part",
+      "+test=test_reset",
       "+test=same_pixel",
+      "+test=long_pixel",
       "+test=timestamps",
+      "+test=step_halving",
       "+test=backpressure",
-      "+test=slow_host",
-      "+test=config +then=mask,guard",
-      "+test=reset_core",
-      "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_sweep",
-      "+test=reset_stale",
-      "+test=config_first",
-      "+test=lane_order"
+      "+test=reset_frame",
+      "+test=reset_extract",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/specification.rst",
