@@ -93,15 +93,8 @@ reason = "in test mode the synchronizers are bypassed and the tester holds rst_n
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# The slice bench watches the slice's own ports, which the top bench may not
-# reach. Sign-off counts these runs for coverage and mutants outside a release.
-[[extra_bench]]
-top = "edh_slice_tb"
-files = ["build/power/src/model/edh_model_pkg.sv", "build/power/src/tb/edh_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=frames", "+test=sram_part", "+test=test_reset"]
-
-# the top bench's run of a halving that must rewrite SRAM part 2, beyond its twelve runs
+# The top bench tests the slice where it stands, through the top's ports.
+# Sign-off counts its runs for coverage and mutants outside a release.
 [[extra_bench]]
 top = "edh_tb"
 files = ["build/power/src/rtl/lib/edh_sram_1p1024x64.sv", "build/power/src/rtl/top/edh_clock_divider.sv",
@@ -112,4 +105,7 @@ files = ["build/power/src/rtl/lib/edh_sram_1p1024x64.sv", "build/power/src/rtl/t
          "build/power/src/rtl/top/edh_top.sv", "build/power/src/model/edh_model_pkg.sv",
          "build/power/src/tb/edh_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=sram_part"]
+plusargs = ["+test=workload", "+test=same_pixel", "+test=timestamps", "+test=backpressure", "+test=slow_host",
+            "+test=config +then=mask,guard", "+test=reset_core",
+            "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+5", "+test=reset_sweep",
+            "+test=reset_stale", "+test=config_first", "+test=lane_order", "+test=sram_part"]
