@@ -367,6 +367,21 @@ gave wrong results or a hang. The faults below are fixed in the documents.
        free rows before global placement and a search over windows, and the
        distance is measured on the final layout.
      - ``power_spares`` at both levels
+   * - 33
+     - The slice configuration was judged by the top bench, with the slice
+       at ``dut.u_slice0``, which cannot watch the slice's ports. A
+       frame-marker compare with bit 0 of the type code stuck keeps the
+       slice's ``ev_ready`` high through an extraction and passes every top
+       run, because no event enters a FIFO while the frame is closed. At a
+       release only that bench counts, and it caught 25 of 30 mutants.
+     - medium
+     - The slice configuration's own bench is the slice bench, with
+       ``edh_slice`` as its device under test, a monitor of its ports and
+       the model, and a workload run that replays slice 0's traffic in the
+       top bench's workload run. The top still simulates its slices as RTL.
+     - The slice bench's twelve runs in sign-off's bench, gate-level, mutant
+       and coverage checks of the slice configuration (testbench README,
+       Sign-off bench of the slice); ``make slice_stream_check``
 
 Rows 19 to 26 come from a review of the spare plan and the gate guard with
 the requirements, the specification and the guard's RTL patch. It found no
@@ -386,3 +401,7 @@ RTL. It found no missed load condition among the gated registers, and no
 fault in the SRAM part writes and read skips at forwarding distances 1 to 5,
 with markers, halving, a step of 0 or ``NUM_BINS`` from 5 to 8, or in the
 enable budgets.
+
+Row 33 comes from the release run of release 1.3. Its mutant check counted
+only the configuration's own bench, and the surviving mutant was then run in
+the slice bench, whose port monitor failed on it.
