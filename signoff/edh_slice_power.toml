@@ -12,7 +12,9 @@ gds = "build/power_slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
 start = "build/spares_slice/results/ihp-sg13g2/edh_slice/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# 15% below the 40.06 mW of release 1.2 on the top's workload
+# 15% below the 40.06 mW of release 1.2 on the top's workload. On the slice
+# bench's workload run release 1.2 gives 40.07 mW (make power_slice_bench_1.2),
+# whose 85% (34.06 mW) is not lower, so the goal stays.
 [[goal]]
 figure = "power_mw"
 max = 34.0

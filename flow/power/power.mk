@@ -92,3 +92,12 @@ slice_stream_check:
 	$(MAKE) LEVEL=power power_src
 	$(PIN_CPUS) python3 tests/slice_stream.py --jobs $(THREADS) --out build/slice_stream/check.txt
 	cmp $(SLICE_STREAM) build/slice_stream/check.txt || { echo "slice_stream_check: $(SLICE_STREAM) is not what its generator writes"; exit 1; }
+
+# Power of the release 1.2 slice (the spare slice's layout and RTL) on the slice
+# bench's workload run, beside release 1.3's. Needs the layouts of make signoff;
+# it is not part of it.
+.PHONY: power_slice_bench_1.2
+
+power_slice_bench_1.2:
+	$(MAKE) LEVEL=power power_src
+	$(PIN_CPUS) signoff run tests/edh_slice_spares_bench.toml --only power --out build/signoff_slice_bench_1.2
