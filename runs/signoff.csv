@@ -15,9 +15,7 @@ edh_slice,setup_slack_ns,0.295404
 edh_slice,synth_cells,10408
 edh_slice,timed_endpoints,10674
 edh_slice,wire_length_um,703520
-edh_slice_power,bench_drain_cycles,2048
-edh_slice_power,bench_events_per_kcycle,1000
-edh_slice_power,bench_extract_cycles,2086
+edh_slice_power,bench_events_per_kcycle,670.4
 edh_slice_power,cell_area_um2,253392
 edh_slice_power,core_area_um2,1.04817e+06
 edh_slice_power,die_area_um2,1.05108e+06
@@ -26,7 +24,7 @@ edh_slice_power,exceptions,8
 edh_slice_power,hold_slack_ns,0.077254
 edh_slice_power,max_delays_ns,18
 edh_slice_power,period_ns,8
-edh_slice_power,power_mw,19.0759
+edh_slice_power,power_mw,19.0783
 edh_slice_power,setup_slack_ns,0.235429
 edh_slice_power,synth_cells,8743
 edh_slice_power,timed_endpoints,10742
@@ -107,7 +105,7 @@ edh_top_power,exceptions,10
 edh_top_power,hold_slack_ns,0.084997
 edh_top_power,max_delays_ns,38
 edh_top_power,period_ns,8
-edh_top_power,power_mw,92.241
+edh_top_power,power_mw,92.2507
 edh_top_power,setup_slack_ns,0.94571
 edh_top_power,synth_cells,9170
 edh_top_power,timed_endpoints,11978
