@@ -52,6 +52,9 @@ release_1.3         GDS, sign-off  0.946        0.000     0.085     -          0
 record_1.3b_slice   GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``bench_1.3.rst``
 record_1.3b_top     GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``bench_1.3.rst``
 release_1.3b        GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``bench_1.3.rst``
+record_1.3c_slice   GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``slice_bench_1.3.rst``
+record_1.3c_top     GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``slice_bench_1.3.rst``
+release_1.3c        GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``slice_bench_1.3.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -106,3 +109,12 @@ as extra benches. Both passed, and they wrote the same figures as
 figures. Only the design's own bench counts there, so both 1.3
 configurations failed (the slice's mutants and the top's levels check).
 
+``record_1.3c_slice`` and ``record_1.3c_top`` are whole ``--record`` runs of
+both 1.3 levels on the same layouts, with the slice bench as the slice
+configuration's own bench and the top bench as its extra bench. Both passed.
+The slice's power now comes from the slice bench's ``workload`` run (19.078
+mW, against 19.076 on the top bench's), and the top's from its own cells and
+that figure for each slice (92.251 mW). The slice's bench figure is now the
+slice bench's ``events_per_kcycle`` (670.4) in place of the top bench's
+three; every other figure equals ``record_1.3``'s. ``release_1.3c`` is the ``make signoff --release`` of
+commit ``f8de66c`` on a clean checkout.
