@@ -129,10 +129,14 @@ What stays open
 * A ``--release`` run counts only the main bench, which cannot see the
   slice's ports, so the slice's mutant figure there stays 25 of 30 and both
   1.3 configurations fail at a release (section Release 1.3 of the README).
+  Closed by ``release_1.3c``, in which the slice bench is the slice's own
+  bench (27 of 30) and both configurations pass (``runs/slice_bench_1.3.rst``).
 * The extra benches do not run in sign-off's bench check or its gate-level
   runs. They were run by hand in the four-state simulator on the netlists of
   ``release_1.3b`` (synthesized and routed slice, routed top) and passed, and
   a routed slice with one part flag's flip-flop tied low failed
   (``tb/README.rst``). No make target repeats these runs.
+  For the slice bench this is closed since ``record_1.3c``: as the slice's
+  own bench it runs in sign-off's gate-level check.
 * The record runs found no lock to compare with, so their lock check was not
   applicable. The release run compares it.
