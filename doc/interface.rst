@@ -689,6 +689,11 @@ packing is as follows.
      - 3
      - 0
 
+At ``NUM_BINS`` = 6 (release 1.4) the same rule gives a 96-bit word in three
+SRAMs: ``b[0]`` to ``b[4]`` at [59:0], ``c[0]`` to ``c[5]`` at [89:60],
+``halved`` at bit 90 and bits [95:91] unused (specification, Six-bin
+derivative).
+
 
 Reset at the ports
 ==================

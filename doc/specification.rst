@@ -1657,3 +1657,228 @@ and the outline above is derived from the measured cell area. In run
 the top, and the layouts place 13,402 cells in each slice and
 15,398 at the top, 69,006 in all. The size record gives the count at
 each ``NUM_BINS`` with the run that made it.
+
+
+Six-bin derivative
+==================
+
+Release 1.4 is the block at ``NUM_BINS`` = 6 for a chip that needs less
+histogram depth. The pixel word then fits in 96 bits, so each slice holds
+three 512x32 two-port SRAMs instead of four, 14 macros in all, and both levels
+are laid out again on smaller outlines. The function, the ports, the clocks
+and modes and every target of the requirements other than the bin count and
+the SRAM count are those of release 1.3. The slice's default for
+``NUM_BINS`` becomes 6 and the top still instantiates the slice with no
+override. The slice derives its SRAM count from the word width, so the
+netlist holds exactly three SRAMs and does not rely on synthesis removing an
+unread one.
+
+Word and SRAMs
+--------------
+
+With N = 6 the word holds five boundaries of 12 bits and six counts of
+5 bits (90 bits), the ``halved`` bit at bit 90 and five unused bits, which
+are written as zero and never read. The slice sizes the word as
+``USED_BITS`` = 12(N-1) + 5N + 1 = 91 bits rounded up to whole SRAMs,
+``PARTS`` = 3 and a word of 96 bits. SRAM m holds bits ``[32m+31:32m]`` as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 14
+
+   * - Field
+     - Bits
+     - SRAM
+     - Initial value
+   * - ``b[0]``
+     - [11:0]
+     - 0
+     - 682
+   * - ``b[1]``
+     - [23:12]
+     - 0
+     - 1365
+   * - ``b[2]``
+     - [35:24]
+     - 0 and 1
+     - 2048
+   * - ``b[3]``
+     - [47:36]
+     - 1
+     - 2730
+   * - ``b[4]``
+     - [59:48]
+     - 1
+     - 3413
+   * - ``c[0]``
+     - [64:60]
+     - 1 and 2
+     - 0
+   * - ``c[1]`` to ``c[5]``
+     - [69:65] to [89:85]
+     - 2
+     - 0
+   * - ``halved``
+     - [90]
+     - 2
+     - 0
+   * - unused
+     - [95:91]
+     - 2
+     - 0
+
+The access rule of release 1.3 (SRAM access) is written per field and bit, so
+it carries over unchanged. For three parts it gives the following write
+flags, formed in S4 and carried in ``s5_parts``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - SRAM
+     - Fields
+     - Written by a photon when
+   * - 0
+     - ``b[0]``, ``b[1]``, low 8 bits of ``b[2]``
+     - the boundaries move and the photon hits bin 0, 1, 2 or 3
+   * - 1
+     - high 4 bits of ``b[2]``, ``b[3]``, ``b[4]``, low 4 bits of ``c[0]``
+     - the boundaries move and the photon hits bin 2, 3, 4 or 5, or it hits
+       bin 0, or the bin saturates
+   * - 2
+     - high bit of ``c[0]``, ``c[1]`` to ``c[5]``, ``halved``
+     - always, since every count has a bit in it
+
+A marker writes nothing. The initializer and the extractor's write-back of
+the initial word write all three SRAMs. Reads take the whole word from the
+three SRAMs with one read enable, ``s1_read && !s1_forwarded``, as in
+release 1.3, and the extractor's reads are never skipped. Forwarding works on
+whole words and is unchanged: the bypass, S5 and the two write-history
+registers hold 96-bit words, and a part that an event leaves alone equals the
+older word's part by the argument of SRAM access.
+
+Extraction at six bins
+----------------------
+
+The extractor forms six widths, ``w[5]`` from ``b[4]`` to 4096, and the same
+first and second returns over six bins: ``i`` is the narrowest bin, and ``j``
+the narrowest among the bins with ``|k - i| > 1`` (at least three of the six
+qualify, so ``j`` always exists). The pairwise width compares fall from 28 to
+15. Centers, confidences, flags and the 62-bit result word are unchanged, and
+so are the ports. The extraction reads one pixel a clk_core cycle and sends one
+result every second clk_half cycle, so it still takes 2,048 clk_core cycles
+plus the pipeline latency, which the bin count does not change. The drain of
+a frame's 2,048 results is the top's and takes 2,048 clk_half cycles, as in
+release 1.3. The benches' figures ``extract_cycles``, ``drain_cycles`` and
+``events_per_kcycle`` are checked at six bins against the same limits.
+
+Outline
+-------
+
+The outline follows the rules of release 1.0 (Area and outline). The slice's
+core less its SRAMs, their halos and the channel must hold the cells at 62% at
+the start of placement, and the die, two slices and the 40 um channel plus
+2 x 10 um wide and two slices and the spine high, must come near 1.2:1.
+The arithmetic uses these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - 1.4 slice after synthesis
+     - 7,287 cells, 159,718 um2 (release 1.3: 8,743 cells, 183,334 um2)
+   * - growth from synthesis to the start of placement in release 1.3
+       (scan, tie cells, spare clusters)
+     - 244,318 / 183,334 = 1.333
+   * - 1.4 cell area at the start of placement, estimated
+     - 159,718 x 1.333 = 212,900 um2
+   * - placeable area needed at 62%
+     - 343,400 um2
+   * - SRAMs with their halos (4 um, 12 um on the pin edge, clipped at
+       the core's edges)
+     - 159,803 + 160,730 + 159,803 = 480,336 um2
+   * - channel between the turned SRAM's pin edge and the spine-edge SRAM,
+       less the halos
+     - 24 x 232 = 5,600 um2
+   * - core area
+     - about 829,300 um2
+
+The top's cells at the start of placement take 227,870 um2 in release 1.3,
+and its RTL is unchanged, so the spine must offer 367,500 um2 at 62%. The
+banks, their halos and the 20 um strip take 616,700 um2 of the spine in
+release 1.3 and are the same in release 1.4. With the die width
+``D = 2 x slice width + 60`` the spine's height is therefore
+``(367,500 + 616,700) / (D - 20)``. A core of about 1,120 x 740 um gives a
+die of about 1,121 x 742 um per slice, a die width of 2,302 um, a spine of
+about 431 um and a die height of about 1,915 um, an aspect of 1.20:1 and
+about 4.41 mm2 against 5.381 mm2. The outline script of the floorplan
+(Floorplan scripts) rounds these to whole sites and rows, and the layouts'
+own figures are in the run record of release 1.4.
+
+Floorplan and data flow
+-----------------------
+
+The slice keeps the pinwheel of release 1.3 less its east column. In the
+slice's own frame (R0, spine edge south) the three SRAMs stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 14 22
+
+   * - SRAM
+     - Place
+     - Orientation
+     - Pin edge faces
+   * - west side, turned
+     - west edge, south end
+     - R90
+     - east
+   * - spine edge
+     - south edge, 40 um east of the turned SRAM
+     - MX
+     - north
+   * - far edge
+     - north edge, east end
+     - R0
+     - south
+
+The three pin edges face a central band about 290 um high between the
+spine-edge and far-edge SRAMs, where the S2 registers line the pins and S3,
+S4 and S5 sit. The read into ``s2_word``, the slice's worst setup path in
+release 1.3, therefore stays as short as before, and the same-pixel loop lies
+inside the band. The port pocket lies on the spine edge east of the
+spine-edge SRAM, 20 um clear of it and of the slice's corner, about 135 um
+wide, with the whole east strip above it up to the far-edge SRAM for the port
+registers and the result port. The top turns the slices as in release 1.3,
+so the four pockets meet at the spine's centre beside the channel.
+
+The top's pins keep their edges: lanes, ``clk_core`` and ``rst_n`` north and
+host, shot timing, phase and test south, each over the channel between the
+west and east slices, and the pass-through west to east through its three
+stages at the spine. The pin places are derived from the new outline. The
+grids are those of release 1.3 on the new outlines: the slice's Metal5
+straps across and along its SRAMs and its TopMetal1 supply pins, and the
+top's TopMetal2 straps over the whole die.
+
+The spare clusters keep the pitch of release 1.2, so every logic cell lies
+within about 300 um of a cluster. A slice of about 0.83 mm2 at the pitch of
+seven clusters in 1.05 mm2 needs six, and the shorter spine takes one cluster
+fewer than the nine of release 1.3 only if the spare check's largest distance
+stays within 300 um.
+
+Floorplan scripts
+-----------------
+
+Release 1.3 and release 1.4 are built by the same floorplan, pin and grid
+scripts with different inputs. The macro script places the SRAMs of the
+netlist by their count, four in the pinwheel of release 1.3 and three as
+above. The pocket is found from the spine-edge SRAM, the top's slice places
+from the slice's own size, and the top's pins from the die. Release 1.3 keeps
+the outline, pins and pin order of release 1.2, which its sign-off holds
+frozen, so its inputs are those figures and its layouts do not change.
+Release 1.4 takes its outline from the outline script, which derives it from
+the SRAM count and footprint, the halos and channel, the cell area at the
+start of placement and the 62% utilization.
