@@ -557,14 +557,18 @@ def register_delay_models(folder, delay):
     return [CELL_MODELS / "sg13g2_udp.v", target]
 
 
-def simulate(folder, files, top, log, timeout):
-    """Compile and run the bench with the simulator's wrapper; returns its exit status."""
+def simulate(folder, files, top, log, timeout, plusargs=(), timescale=None):
+    """Compile and run the bench with the simulator's wrapper; returns its exit status. The
+    timescale applies to files that set none."""
     listing = folder / "files.f"
     listing.write_text("".join(f"{path}\n" for path in files))
+    environment = dict(os.environ)
+    if timescale:
+        environment["SIMULATION_TIMESCALE"] = timescale
     with open(log, "w") as stream:
         try:
-            result = subprocess.run([str(SIMULATE), str(listing), top], cwd=folder, stdout=stream,
-                                    stderr=subprocess.STDOUT, timeout=timeout)
+            result = subprocess.run([str(SIMULATE), str(listing), top, *plusargs], cwd=folder, stdout=stream,
+                                    stderr=subprocess.STDOUT, timeout=timeout, env=environment)
         except subprocess.TimeoutExpired:
             print(f"simulation: no end after {timeout} s, see {log}", file=sys.stderr)
             return None
