@@ -26,6 +26,7 @@ include flow/guard/guard.mk
 include flow/guard/edit_bad.mk
 include flow/power/power.mk
 include flow/bins6/bins6.mk
+include flow/common/extra_gates.mk
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

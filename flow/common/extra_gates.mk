@@ -1,0 +1,20 @@
+# extra benches of the level's sign-off configuration, run on the final netlists
+# with the kit's cell and SRAM models; a later release sets EXTRA_BENCH_SOURCES
+# to its own patched copy
+EXTRA_BENCH_SOURCES ?= $(POWER_SOURCES)
+EXTRA_BENCH_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
+EXTRA_GATES ?= $(GATES)/extra_bench
+EXTRA_GATES_CHECK = $(GATE_CHECK) tests/extra_gates.py --config $(EXTRA_BENCH_CONFIG) \
+  $(if $(EXTRA_BENCH_SOURCES),--sources $(EXTRA_BENCH_SOURCES))
+
+.PHONY: extra_bench_gates extra_bench_gates_bad
+
+extra_bench_gates:
+	$(EXTRA_GATES_CHECK) --out $(EXTRA_GATES) $(GATE_NETLISTS)
+
+# a slice whose SRAM part 2 write flag takes 0 must fail the check itself (exit 1)
+extra_bench_gates_bad:
+	$(GATE_CHECK) tests/break_data.py --level slice --out $(EXTRA_GATES)_bad/edh_slice.v $(SLICE_GATES)
+	status=0; $(EXTRA_GATES_CHECK) --out $(EXTRA_GATES)_bad \
+	  $(filter-out $(SLICE_GATES),$(GATE_NETLISTS)) $(EXTRA_GATES)_bad/edh_slice.v || status=$$?; \
+	[ $$status -eq 1 ] || { echo "extra_bench_gates_bad: exit $$status, 1 expected"; exit 1; }
