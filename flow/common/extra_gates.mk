@@ -1,19 +1,22 @@
-# extra benches of the level's sign-off configuration, run on the final netlists
-# with the kit's cell and SRAM models; a later release sets EXTRA_BENCH_SOURCES
-# to its own patched copy
+# A later release sets EXTRA_BENCH_SOURCES to its own patched copy.
 EXTRA_BENCH_SOURCES ?= $(POWER_SOURCES)
 EXTRA_BENCH_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 EXTRA_GATES ?= $(GATES)/extra_bench
 EXTRA_GATES_CHECK = $(GATE_CHECK) tests/extra_gates.py --config $(EXTRA_BENCH_CONFIG) \
   $(if $(EXTRA_BENCH_SOURCES),--sources $(EXTRA_BENCH_SOURCES))
 
-.PHONY: extra_bench_gates extra_bench_gates_bad
+.PHONY: extra_bench_gates extra_bench_gates_bad extra_gates_level
 
-extra_bench_gates:
+# The slice configuration's extra bench simulates the top's RTL, whose library
+# modules the slice netlist does not hold, so only a top level is run.
+extra_gates_level:
+	@[ "$(LEVEL)" = top ] || { echo "extra_bench_gates: a top level only (LEVEL=power_top), not $(FLOW_LEVEL)"; exit 2; }
+
+extra_bench_gates: extra_gates_level
 	$(EXTRA_GATES_CHECK) --out $(EXTRA_GATES) $(GATE_NETLISTS)
 
 # a slice whose SRAM part 2 write flag takes 0 must fail the check itself (exit 1)
-extra_bench_gates_bad:
+extra_bench_gates_bad: extra_gates_level
 	$(GATE_CHECK) tests/break_data.py --level slice --out $(EXTRA_GATES)_bad/edh_slice.v $(SLICE_GATES)
 	status=0; $(EXTRA_GATES_CHECK) --out $(EXTRA_GATES)_bad \
 	  $(filter-out $(SLICE_GATES),$(GATE_NETLISTS)) $(EXTRA_GATES)_bad/edh_slice.v || status=$$?; \
