@@ -135,8 +135,14 @@ What stays open
   runs. They were run by hand in the four-state simulator on the netlists of
   ``release_1.3b`` (synthesized and routed slice, routed top) and passed, and
   a routed slice with one part flag's flip-flop tied low failed
-  (``tb/README.rst``). No make target repeats these runs.
+  (``tb/README.rst``).
   For the slice bench this is closed since ``record_1.3c``: as the slice's
-  own bench it runs in sign-off's gate-level check.
+  own bench it runs in sign-off's gate-level check. For the top's two extra
+  benches, ``make LEVEL=power_top extra_bench_gates`` now makes these runs on
+  the routed top with the routed slice, and ``extra_bench_gates_bad`` shows
+  it failing on a slice whose part 2 flag takes 0. Both did as they must at
+  commit ``e3f21f2``, on layouts made from that commit's sources and not in
+  a sign-off run (Top-level testbench, section Extra benches of the top at
+  gate level). The target is not yet part of ``make signoff``.
 * The record runs found no lock to compare with, so their lock check was not
   applicable. The release run compares it.
