@@ -444,7 +444,7 @@ signoff_power:
 	$(MAKE) LEVEL=power_slice drc_extra || echo "edh_slice_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(call wait_for,guard)
 	signoff run signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
-	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing antenna_strict || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing antenna_strict extra_bench_gates extra_bench_gates_bad || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top drc_extra || echo "edh_top_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top handoff || echo "hand-off views of release 1.3" >> $(SIGNOFF_MISSES)
