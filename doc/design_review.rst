@@ -382,6 +382,36 @@ gave wrong results or a hang. The faults below are fixed in the documents.
      - The slice bench's twelve runs in sign-off's bench, gate-level, mutant
        and coverage checks of the slice configuration (testbench README,
        Sign-off bench of the slice); ``make slice_stream_check``
+   * - 34
+     - The plan of release 1.4 changed only the slice's bin count. The
+       model and the benches stayed at eight bins, so the slice bench's
+       ``frames`` failed at the first extraction: pixel 2 with no photons
+       has six widths of 682 or 683 and gives centers 341 and 2389, where the
+       model expects 256 and 1280. With the model at six bins
+       ``step_halving`` still failed, because its probe at timestamp 1537
+       assumes eight-bin boundaries (bin 3, where six bins give bin 2).
+     - high
+     - The model's bin count becomes 6 with the slice's, every bin-dependent
+       bench value is derived from ``NUM_BINS``, and the slice bench's replay
+       is recorded again at six bins.
+     - Every run of both 1.4 configurations' benches in sign-off's bench
+       check; ``make slice_stream_bins6_check``
+   * - 35
+     - The die height of release 1.4 left out the two 10 um edge margins.
+       An outline script on that rule would give a spine of 411.6 um, where
+       the top's 227,870 um2 of cells start at 70.6% against 62%.
+     - medium
+     - The die is two slices, the spine and 2 x 10 um high. A slice core of
+       about 1,125 x 737 um then gives a die near 2,312 x 1,927 um (1.20:1).
+     - ``check_floorplan`` of the 1.4 top (start utilization and aspect)
+   * - 36
+     - The plan said that the extraction reads one pixel a clk_core cycle,
+       which would end 512 reads in 512 cycles. The extractor issues a read
+       every fourth cycle, so 512 reads take 2,048.
+     - low
+     - One pixel every fourth clk_core cycle, the rate of the result bank
+       shared by two slices.
+     - ``FIGURE extract_cycles`` of the workload run (2,086 at six bins)
 
 Rows 19 to 26 come from a review of the spare plan and the gate guard with
 the requirements, the specification and the guard's RTL patch. It found no
@@ -401,6 +431,17 @@ RTL. It found no missed load condition among the gated registers, and no
 fault in the SRAM part writes and read skips at forwarding distances 1 to 5,
 with markers, halving, a step of 0 or ``NUM_BINS`` from 5 to 8, or in the
 enable budgets.
+
+Rows 34 to 36 come from a review of the plan of release 1.4 (specification,
+Six-bin derivative) with the requirements and the specification. It found no
+fault in the word's bit positions and initial boundaries, the write flags of
+the three parts (also run as a random test of the pixel update at six bins,
+200,000 words, with no part changed without its flag), the existence of the
+second return, the cycle figures at six bins, the SRAM and halo areas, the
+pocket's width for the 103 signal ports, the read path, the banks' clearance
+of the pockets, the grid script, or the spare clusters (six reach about
+280 um). It also found the release 1.3 slice table giving the spine-edge SRAM
+as R180 where the layout places it MX, which is corrected.
 
 Row 33 comes from the release run of release 1.3. Its mutant check counted
 only the configuration's own bench, and the surviving mutant was then run in

@@ -906,8 +906,8 @@ SRAMs are placed as follows.
      - Orientation
      - Pin edge faces
    * - spine edge
-     - south edge, west end
-     - R180
+     - south edge, 40 um east of the west turned SRAM
+     - MX
      - north
    * - east side, turned
      - east edge, south end
@@ -1766,12 +1766,20 @@ first and second returns over six bins: ``i`` is the narrowest bin, and ``j``
 the narrowest among the bins with ``|k - i| > 1`` (at least three of the six
 qualify, so ``j`` always exists). The pairwise width compares fall from 28 to
 15. Centers, confidences, flags and the 62-bit result word are unchanged, and
-so are the ports. The extraction reads one pixel a clk_core cycle and sends one
-result every second clk_half cycle, so it still takes 2,048 clk_core cycles
-plus the pipeline latency, which the bin count does not change. The drain of
+so are the ports. The extraction reads one pixel every fourth clk_core cycle,
+the rate at which its bank of the result buffer takes the results of two
+slices, so it still takes 2,048 clk_core cycles plus the pipeline latency,
+which the bin count does not change. The drain of
 a frame's 2,048 results is the top's and takes 2,048 clk_half cycles, as in
 release 1.3. The benches' figures ``extract_cycles``, ``drain_cycles`` and
 ``events_per_kcycle`` are checked at six bins against the same limits.
+
+The model's ``NUM_BINS`` becomes 6 with the slice's, and every bench value
+that follows from the bin count (the initial boundaries, the bins of the step
+probes, the timestamps at the boundaries) is derived from ``NUM_BINS``. The
+slice bench's replay of slice 0's traffic is recorded again at six bins by
+its generator into a file of its own, since the extractions and the
+back-pressure that shape it depend on the bin count.
 
 Outline
 -------
@@ -1779,7 +1787,8 @@ Outline
 The outline follows the rules of release 1.0 (Area and outline). The slice's
 core less its SRAMs, their halos and the channel must hold the cells at 62% at
 the start of placement, and the die, two slices and the 40 um channel plus
-2 x 10 um wide and two slices and the spine high, must come near 1.2:1.
+2 x 10 um wide and two slices, the spine and 2 x 10 um high, must come near
+1.2:1.
 The arithmetic uses these figures.
 
 .. list-table::
@@ -1811,10 +1820,10 @@ and its RTL is unchanged, so the spine must offer 367,500 um2 at 62%. The
 banks, their halos and the 20 um strip take 616,700 um2 of the spine in
 release 1.3 and are the same in release 1.4. With the die width
 ``D = 2 x slice width + 60`` the spine's height is therefore
-``(367,500 + 616,700) / (D - 20)``. A core of about 1,120 x 740 um gives a
-die of about 1,121 x 742 um per slice, a die width of 2,302 um, a spine of
-about 431 um and a die height of about 1,915 um, an aspect of 1.20:1 and
-about 4.41 mm2 against 5.381 mm2. The outline script of the floorplan
+``(367,500 + 616,700) / (D - 20)``. A core of about 1,125 x 737 um gives a
+slice die of about 1,126 x 739 um, a die width of about 2,312 um, a spine of
+about 429 um and a die height of about 2 x 739 + 429 + 20 = 1,927 um, an
+aspect of 1.20:1 and about 4.46 mm2 against 5.381 mm2. The outline script of the floorplan
 (Floorplan scripts) rounds these to whole sites and rows, and the layouts'
 own figures are in the run record of release 1.4.
 
