@@ -2,7 +2,7 @@
 BINS6_DIR = build/bins6
 BINS6_SRC = $(BINS6_DIR)/src
 # patches in the order in which they apply
-BINS6_PATCHES ?= $(POWER_PATCHES) eco/bins6_rtl.patch
+BINS6_PATCHES ?= $(POWER_PATCHES) eco/bins6_rtl.patch eco/bins6_model.patch eco/bins6_tb.patch
 
 .PHONY: bins6_src
 
