@@ -18,3 +18,20 @@ bins6_src:
 	done
 	rsync -r --checksum --delete $(BINS6_DIR)/src_new/ $(BINS6_SRC)/
 	rm -rf $(BINS6_DIR)/src_new
+
+# Slice 0's traffic in the top bench's workload run at six bins, which the
+# slice bench of release 1.4 replays, and its check against the committed file.
+SLICE_STREAM_BINS6 = tb/edh_slice_workload_bins6.txt
+SLICE_STREAM_BINS6_ARGS = --jobs $(THREADS) --src $(BINS6_SRC) --build $(BINS6_DIR)/slice_stream \
+  --release 1.4 --target slice_stream_bins6
+
+.PHONY: slice_stream_bins6 slice_stream_bins6_check
+
+slice_stream_bins6:
+	$(MAKE) LEVEL=power bins6_src
+	$(PIN_CPUS) python3 tests/slice_stream.py $(SLICE_STREAM_BINS6_ARGS) --out $(SLICE_STREAM_BINS6)
+
+slice_stream_bins6_check:
+	$(MAKE) LEVEL=power bins6_src
+	$(PIN_CPUS) python3 tests/slice_stream.py $(SLICE_STREAM_BINS6_ARGS) --out $(BINS6_DIR)/slice_stream/check.txt
+	cmp $(SLICE_STREAM_BINS6) $(BINS6_DIR)/slice_stream/check.txt || { echo "slice_stream_bins6_check: $(SLICE_STREAM_BINS6) is not what its generator writes"; exit 1; }
