@@ -30,7 +30,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
-# the four SRAMs, in name order
+# SRAMs in name order
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 set srams [lsort -dictionary $srams]
-if {[llength $srams] != 4} {
-  error "the slice floorplan holds four SRAMs, the netlist has [llength $srams]"
+if {[llength $srams] ni {3 4}} {
+  error "the slice floorplan holds three or four SRAMs, the netlist has [llength $srams]"
 }
 
 set master [[$block findInst [lindex $srams 0]] getMaster]
@@ -54,12 +54,23 @@ proc on_grid {value} {
   return [expr {round($value / 0.005) * 0.005}]
 }
 
-# pinwheel, pin edges toward the center
-set sites [list \
-  [list [lindex $srams 0] MX   [expr {$core_left + $depth + $channel}]           $core_bottom] \
-  [list [lindex $srams 1] R270 [expr {$core_right - $depth}]                     [expr {$core_top - $length}]] \
-  [list [lindex $srams 2] R0   [expr {$core_right - $depth - $channel - $length}] [expr {$core_top - $depth}]] \
-  [list [lindex $srams 3] R90  $core_left                                        $core_bottom]]
+# Pinwheel with pin edges toward the center, taken in name order from the
+# spine edge round the right, top and left. Three SRAMs leave out the right
+# column, and the top one then moves flush into the top right corner.
+set right_column [expr {[llength $srams] == 4}]
+set top_x [expr {$core_right - $length - ($right_column ? $depth + $channel : 0.0)}]
+set places [list \
+  spine [list MX   [expr {$core_left + $depth + $channel}] $core_bottom] \
+  right [list R270 [expr {$core_right - $depth}]           [expr {$core_top - $length}]] \
+  top   [list R0   $top_x                                  [expr {$core_top - $depth}]] \
+  left  [list R90  $core_left                              $core_bottom]]
+if {!$right_column} {
+  dict unset places right
+}
+set sites {}
+foreach name $srams {place_site} [dict values $places] {
+  lappend sites [list $name {*}$place_site]
+}
 
 foreach site $sites {
   lassign $site name orient x y
