@@ -18,3 +18,24 @@ bins6_src:
 	done
 	rsync -r --checksum --delete $(BINS6_DIR)/src_new/ $(BINS6_SRC)/
 	rm -rf $(BINS6_DIR)/src_new
+
+ifdef BINS6_SOURCES
+# A level of release 1.4 reads its sources from the patched copy, which is
+# made first whenever one of them is asked for.
+$(BINS6_SOURCES)/%: | bins6_src
+	@test -f $@ || { echo "bins6_src: no $@ in the patched sources"; exit 1; }
+endif
+
+# Outline of both release 1.4 levels from the cell areas at the start of
+# placement: the slice's and the top's floorplan on trial layouts of the
+# six-bin sources (make check_floorplan's figures).
+OUTLINE_SLICE_CELLS = 213497
+OUTLINE_TOP_CELLS = 228056
+
+.PHONY: bins6_outline
+
+bins6_outline:
+	python3 flow/common/outline.py --srams 3 --slice-cells $(OUTLINE_SLICE_CELLS) --top-cells $(OUTLINE_TOP_CELLS) \
+	  --sram-lef '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef' \
+	  --bank-lef '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef' \
+	  --out flow/bins6/outline.mk
