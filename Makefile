@@ -118,8 +118,10 @@ abstract:
 	done
 
 # small picture of the placed layout for the run records
+PLACED_PICTURE ?= runs/$(DESIGN_NAME)_placed.png
+
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_FILE=runs/$(DESIGN_NAME)_placed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_place.def PICTURE_FILE=$(PLACED_PICTURE) \
 	  PICTURE_RESOLUTION=2.5 openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # A level whose outline is frozen on an earlier release names a check of its own.
@@ -209,7 +211,25 @@ four_state_bad:
 SLICE_SIGNOFF = edh_slice
 SLICE_BUILD = build/slice
 SPARE_RULE = spare_=spare flip-flops of metal-only changes, in their base state
-ifneq ($(filter power power_top,$(FLOW_LEVEL)),)
+ifeq ($(FLOW_LEVEL),bins6_top)
+RELEASE = 1.4
+SIGNOFF_NAME = edh_top_bins6
+TOP_SIGNOFF = edh_top_bins6
+TOP_BUILD = build/bins6_top
+RELEASE_BUILD = build/bins6_top
+SLICE_SIGNOFF = edh_slice_bins6
+SLICE_BUILD = build/bins6_slice
+SCAN_SPARES = $(SPARE_RULE)
+else ifeq ($(FLOW_LEVEL),bins6_slice)
+RELEASE = 1.4
+SIGNOFF_NAME = edh_slice_bins6
+TOP_SIGNOFF = edh_top_bins6
+TOP_BUILD = build/bins6_top
+RELEASE_BUILD = build/bins6_slice
+SLICE_SIGNOFF = edh_slice_bins6
+SLICE_BUILD = build/bins6_slice
+SCAN_SPARES = $(SPARE_RULE)
+else ifneq ($(filter power power_top,$(FLOW_LEVEL)),)
 RELEASE = 1.3
 SIGNOFF_NAME = edh_top_power
 TOP_SIGNOFF = edh_top_power

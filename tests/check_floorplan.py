@@ -34,6 +34,10 @@ SLICE = {
     "supply_layer": "TopMetal1",
 }
 
+# Three SRAMs leave out the right-hand turned one. The pins lie right of the
+# spine-edge SRAM, whose right edge stands 945.74 um into the 1,125.60 um die.
+SLICE_THREE_SRAMS = dict(SLICE, sram_turns=(2, 1), pocket_um=180.0)
+
 
 def fnmatch(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
@@ -131,13 +135,19 @@ def read_def(path):
     return design
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
+            include = re.match(r"\s*include\s+(\S+)", line)
+            if include:
+                read_config(include.group(1), settings)
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
             if match:
-                settings[match.group(1)] = match.group(2).strip()
+                value = re.sub(r"\$\((\w+)\)", lambda name: settings.get(name.group(1), name.group(0)),
+                               match.group(2).strip())
+                settings[match.group(1)] = value
     return settings
 
 
@@ -242,12 +252,16 @@ def main():
     parser.add_argument("--frozen-outline", action="store_true",
                         help="the outline is that of an earlier release, so only the upper bound of utilization binds")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--srams", type=int, choices=[3, 4], default=4, help="SRAMs in a slice")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
     design = read_def(args.def_file)
     settings = read_config(args.config)
-    rules = TOP if args.level == "top" else SLICE
+    if args.level == "top":
+        rules = TOP
+    else:
+        rules = SLICE_THREE_SRAMS if args.srams == 3 else SLICE
     failures = []
 
     def check(ok, text):

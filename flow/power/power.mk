@@ -41,7 +41,10 @@ power_pins:
 power_check_floorplan: floorplan_def
 	python3 tests/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def --frozen-outline \
 	  --start $(RESULTS)/2_floorplan.def --config flow/$(LEVEL)/config.mk $(addprefix --lef ,$(LEVEL_LEFS))
+endif
 
+# The checks below also serve release 1.4, whose levels carry the same gates and spares.
+ifneq ($(POWER_SOURCES)$(BINS6_SOURCES),)
 # worst setup and hold at the clock gates' enables, on a sign-off run's netlist and parasitics
 GATE_RUN ?= build/signoff/$(SIGNOFF_NAME)
 GATE_VIEWS ?= $(if $(filter top,$(LEVEL)),$(SLICE_VIEWS))

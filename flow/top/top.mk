@@ -8,9 +8,12 @@ floorplan_def:
 	$(PIN_CPUS) env ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$(RESULTS)/2_floorplan.def \
 	  $(OPENROAD_EXE) -exit -no_init flow/top/write_def.tcl > $(BUILD)/floorplan_def.log 2>&1
 
+FLOORPLAN_CONFIG ?= flow/$(LEVEL)/config.mk
+FLOORPLAN_RULES ?=
+
 check_floorplan_level: floorplan_def
 	python3 tests/check_floorplan.py --level $(LEVEL) --def $(RESULTS)/3_place.def \
-	  --start $(RESULTS)/2_floorplan.def --config flow/$(LEVEL)/config.mk $(addprefix --lef ,$(LEVEL_LEFS))
+	  --start $(RESULTS)/2_floorplan.def --config $(FLOORPLAN_CONFIG) $(FLOORPLAN_RULES) $(addprefix --lef ,$(LEVEL_LEFS))
 
 # slow corner timing of the placed design
 placed_timing:
