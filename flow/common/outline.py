@@ -95,8 +95,11 @@ def slice_outline(count, sites, rows, length, depth):
 def top_outline(slice_width, slice_height, spine, bank_width, bank_height):
     die_width = 2 * slice_width + SLICE_CHANNEL + 2 * EDGE_MARGIN
     die_height = 2 * slice_height + spine + 2 * EDGE_MARGIN
-    core_left, core_bottom = EDGE_MARGIN, EDGE_MARGIN
-    core_right = die_width - EDGE_MARGIN
+    # the floorplan snaps the core to whole sites and to rows counted from the die's corner
+    core_left = math.ceil(EDGE_MARGIN / SITE - 1e-9) * SITE
+    core_right = math.floor((die_width - EDGE_MARGIN) / SITE + 1e-9) * SITE
+    core_bottom = math.ceil(EDGE_MARGIN / ROW - 1e-9) * ROW
+    core_top = die_height - EDGE_MARGIN
     spine_bottom = EDGE_MARGIN + slice_height
     north_y = die_height - EDGE_MARGIN - slice_height
     bank_top = north_y - BANK_STRIP
@@ -107,7 +110,7 @@ def top_outline(slice_width, slice_height, spine, bank_width, bank_height):
         obstacles.append((x - BANK_HALO, bank_y - BANK_HALO, x + bank_width + BANK_HALO, north_y))
     rows = []
     y = core_bottom
-    while y + ROW <= die_height - EDGE_MARGIN + 1e-6:
+    while y + ROW <= core_top + 1e-6:
         if y >= spine_bottom + ROW_KEEPOUT and y + ROW <= north_y - ROW_KEEPOUT:
             rows.append((core_left, y, core_right))
         y += ROW
