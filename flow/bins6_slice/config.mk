@@ -26,6 +26,12 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/power/slice_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/power/slice_post_global_place.tcl
 export POST_CTS_TCL = flow/power/slice_post_cts.tcl
 
+# Each SRAM's clock hangs beside the leaf of its read registers whose parent
+# stands nearest its clock pin. On the first layout the lightest parent, as in
+# release 1.3, was a buf_1 280 um from g_sram[1]'s pin, which clocked the SRAM
+# 0.47 ns after its registers and left the read 0.08 ns of setup.
+export SRAM_CLOCK_PARENT = nearest
+
 PLACED_PICTURE = runs/edh_slice_bins6_placed.png
 ROUTED_PICTURE = runs/edh_slice_bins6_routed.png
 

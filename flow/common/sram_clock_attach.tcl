@@ -68,7 +68,13 @@ foreach name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
+  # The leaf whose parent has the fewest loads, or with SRAM_CLOCK_PARENT =
+  # nearest, the one whose parent buffer stands nearest the clock pin. The
+  # fewest loads can pick a light branch of small buffers far from the pin,
+  # which then drives the long wire to it and clocks the SRAM late.
+  set nearest_parent [expr {[info exists ::env(SRAM_CLOCK_PARENT)] && $::env(SRAM_CLOCK_PARENT) eq "nearest"}]
   set best {}
+  set best_cost {}
   foreach iterm [$sram getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
@@ -79,8 +85,21 @@ foreach name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 0 }]]
         continue
       }
       set leaf [sram_clock_leaf [$load getInst]]
-      if {$leaf ne {} && ($best eq {} || [lindex $leaf 2] < [lindex $best 2])} {
+      if {$leaf eq {}} {
+        continue
+      }
+      if {$nearest_parent} {
+        if {[lindex $leaf 2] >= $fanout_limit} {
+          continue
+        }
+        lassign [[[sram_clock_driver [lindex $leaf 1]] getInst] getLocation] x y
+        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      } else {
+        set cost [lindex $leaf 2]
+      }
+      if {$best eq {} || $cost < $best_cost} {
         set best $leaf
+        set best_cost $cost
       }
     }
   }
