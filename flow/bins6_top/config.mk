@@ -21,10 +21,20 @@ export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
 
 # Repair aims 40% inside the slew and capacitance limits, as in release 1.3,
-# for the wires from the centre to the result banks' data pins.
+# for the wires from the centre to the result banks' data pins. The global
+# route's estimate takes the signal layers' capacitance from sign-off's
+# extraction (pre_global_route.tcl).
 export CAP_MARGIN = 40
 export SLEW_MARGIN = 40
+export PRE_GLOBAL_ROUTE_TCL = flow/bins6_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/power/post_global_route.tcl
+
+# Hold repair keeps 0.2 ns in hand. The clk_pt branch to the first
+# pass-through stage runs under result bank 0, and on the third layout it
+# came out 0.08 ns later after routing than the global route's estimate, so
+# pt_in[18] missed hold at the fast corner by 0.043 ns where the flow had
+# seen 0.11 ns.
+export HOLD_SLACK_MARGIN = 0.2
 
 # spares beside the fences before global placement, held out of the chains,
 # dont_touch once the tree is built
@@ -35,6 +45,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/power/top_place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/power/top_post_global_place.tcl
 export POST_CTS_TCL = flow/power/top_post_cts.tcl
 
+PLACED_PICTURE = runs/edh_top_bins6_placed.png
 ROUTED_PICTURE = runs/edh_top_bins6_routed.png
 
 # flat timing that also writes the clock arrival at clock gates
