@@ -26,7 +26,8 @@ The first netlist is the one copied, the others are read as scan_shift.py reads 
   gate_test
           the test enable (SCE) of the clock gate that clocks the middle flop is tied low, so
           the registers behind it shift only in cycles whose functional enable is high. Where
-          no gate clocks the middle flop, the next gated flop of the chain is taken.
+          no gate clocks the middle flop, or one whose functional enable is tied high (the
+          divider's gate of clk_core), the next gated flop of the chain is taken.
 
 --spare takes the rules that scan_shift.py is given, so that a netlist with spare flops
 reads as sound before it is broken."""
@@ -148,7 +149,7 @@ def live_source(modules, name, library, chain, start, pin):
 
 def clock_gate(modules, name, library, chain, start):
     """The first flop from start on whose clock comes through the tree's buffers and inverters
-    from a clock gate, and that gate."""
+    from a clock gate with a functional enable that can fall, and that gate."""
     library = dict(library)
     if "edh_slice" in modules:
         block = modules["edh_slice"]
@@ -165,6 +166,9 @@ def clock_gate(modules, name, library, chain, start):
                 break
             instance, _ = driver
             if instance.cell == CLOCK_GATE:
+                enable = nets.drivers.get(instance.net("GATE"))
+                if enable is not None and enable[0].cell == "sg13g2_tiehi":
+                    break
                 return instance.name, flop
             if not (netlist.BUFFER.match(instance.cell) or netlist.INVERTER.match(instance.cell)):
                 break
