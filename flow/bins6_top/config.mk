@@ -29,13 +29,6 @@ export SLEW_MARGIN = 40
 export PRE_GLOBAL_ROUTE_TCL = flow/bins6_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/power/post_global_route.tcl
 
-# Hold repair keeps 0.2 ns in hand. The clk_pt branch to the first
-# pass-through stage runs under result bank 0, and on the third layout it
-# came out 0.08 ns later after routing than the global route's estimate, so
-# pt_in[18] missed hold at the fast corner by 0.043 ns where the flow had
-# seen 0.11 ns.
-export HOLD_SLACK_MARGIN = 0.2
-
 # spares beside the fences before global placement, held out of the chains,
 # dont_touch once the tree is built
 # The place stage drops the floorplan's halo setting, so the clusters get it under a name of their own.
