@@ -35,8 +35,8 @@ SLICE = {
 }
 
 # Three SRAMs leave out the right-hand turned one. The pins lie right of the
-# spine-edge SRAM, whose right edge stands 945.74 um into the 1,125.60 um die.
-SLICE_THREE_SRAMS = dict(SLICE, sram_turns=(2, 1), pocket_um=180.0)
+# spine-edge SRAM, whose right edge stands 945.74 um into the 1,137.12 um die.
+SLICE_THREE_SRAMS = dict(SLICE, sram_turns=(2, 1), pocket_um=192.0)
 
 
 def fnmatch(pattern, name):
@@ -78,7 +78,8 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "supply_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {}, "supply_layers": set(),
+              "regions": [], "grouped": set()}
     section = None
     with open(path) as handle:
         text = handle.read()
@@ -92,7 +93,7 @@ def read_def(path):
     buffer = []
     for line in text.splitlines():
         stripped = line.strip()
-        header = re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS)\s+\d+\s*;", stripped)
+        header = re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS|REGIONS|GROUPS)\s+\d+\s*;", stripped)
         if header:
             section = header.group(1)
             continue
@@ -130,6 +131,11 @@ def read_def(path):
         elif section == "NETS" and words[0] == "-":
             pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
             design["nets"][words[1]] = pairs
+        elif section == "REGIONS" and words[0] == "-":
+            for rect in re.finditer(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement):
+                design["regions"].append(tuple(int(value) / units for value in rect.groups()))
+        elif section == "GROUPS" and words[0] == "-":
+            design["grouped"].update(word for word in statement.split("+")[0].split()[2:])
         elif section == "SPECIALNETS" and words[0] == "-":
             design["supply_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
     return design
@@ -182,12 +188,16 @@ def free_length(start, end, intervals):
     return end - start - covered
 
 
-def utilization(design, macros, row_height):
+def utilization(design, macros, row_height, fences=None):
     obstacles = list(design["blockages"])
+    grouped = set()
+    if fences is not None:
+        obstacles += fences["regions"]
+        grouped = fences["grouped"]
     cell_area = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = macros.get(component["master"])
-        if master is None:
+        if master is None or name in grouped:
             continue
         if master["class"] == "BLOCK":
             obstacles.append(placed_box(component, macros))
@@ -253,6 +263,8 @@ def main():
                         help="the outline is that of an earlier release, so only the upper bound of utilization binds")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--srams", type=int, choices=[3, 4], default=4, help="SRAMs in a slice")
+    parser.add_argument("--fences", action="store_true",
+                        help="utilization outside the placed design's fences, without the cells held in them")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
@@ -278,8 +290,11 @@ def main():
     start = read_def(args.start) if args.start else design
     row_height = next((m["size"][1] for m in macros.values() if m["class"] == "CORE"), 3.78)
     low, high = rules["utilization"]
-    ratio, cells, free = utilization(start, macros, row_height)
-    if args.frozen_outline:
+    ratio, cells, free = utilization(start, macros, row_height, design if args.fences else None)
+    if args.fences:
+        check(low <= ratio <= high, f"utilization {100 * ratio:.1f}% ({cells:.0f} of {free:.0f} um2) outside "
+                                    f"{len(design['regions'])} fences, target 62%")
+    elif args.frozen_outline:
         check(ratio <= high, f"utilization {100 * ratio:.1f}% ({cells:.0f} of {free:.0f} um2), "
                              f"at most {100 * high:.0f}% in the outline of an earlier release")
     else:

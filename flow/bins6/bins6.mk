@@ -28,14 +28,17 @@ endif
 
 # Outline of both release 1.4 levels from the cell areas at the start of
 # placement: the slice's and the top's floorplan on trial layouts of the
-# six-bin sources (make check_floorplan's figures).
+# six-bin sources (make check_floorplan's figures). The top's pass-through
+# fences hold 14,098 um2 of it and count as taken.
 OUTLINE_SLICE_CELLS = 213497
 OUTLINE_TOP_CELLS = 228056
+OUTLINE_FENCE_CELLS = 14098
 
 .PHONY: bins6_outline
 
 bins6_outline:
 	python3 flow/common/outline.py --srams 3 --slice-cells $(OUTLINE_SLICE_CELLS) --top-cells $(OUTLINE_TOP_CELLS) \
+	  --fence-cells $(OUTLINE_FENCE_CELLS) \
 	  --sram-lef '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef' \
 	  --bank-lef '$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef' \
 	  --out flow/bins6/outline.mk

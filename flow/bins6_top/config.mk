@@ -8,6 +8,7 @@ BINS6_SOURCES = build/bins6/src
 BUILD := build/bins6_top
 override LEVEL := top
 FLOORPLAN_CONFIG = flow/bins6_top/config.mk
+FLOORPLAN_RULES = --fences
 FLOW_CONFIG = flow/bins6_top/config.mk
 SIGNOFF_CONFIG = signoff/edh_top_bins6.toml
 SLICE_VIEWS = build/bins6_slice/views

@@ -22,6 +22,7 @@ ROW_KEEPOUT = 5.0
 BANK_STRIP = 20.0
 BANK_END_COLUMN = 60.0
 BANK_HALO = 10.0
+PASS_FENCE = 120.0
 
 
 def lef_size(path, macro):
@@ -115,8 +116,16 @@ def top_outline(slice_width, slice_height, spine, bank_width, bank_height):
             rows.append((core_left, y, core_right))
         y += ROW
     under_banks = bank_y - BANK_HALO - spine_bottom
+
+    # the pass-through fences of the top's placement script: the spine's ends
+    # beside the banks and 120 um at its middle
+    middle = (core_left + core_right) / 2
+    fences = [(core_left, obstacles[0][0]), (middle - PASS_FENCE / 2, middle + PASS_FENCE / 2),
+              (obstacles[1][2], core_right)]
+    fenced = sum(row_area([(max(x1, left), y, min(x2, right)) for x1, y, x2 in rows], obstacles)
+                 for left, right in fences)
     return {"die_width": die_width, "die_height": die_height, "free": row_area(rows, obstacles),
-            "under_banks": under_banks}
+            "fenced": fenced, "under_banks": under_banks}
 
 
 def main():
@@ -128,6 +137,8 @@ def main():
     parser.add_argument("--sram", default="RM_IHPSG13_2P_512x32_c2_bm_bist")
     parser.add_argument("--bank-lef", required=True)
     parser.add_argument("--bank", default="RM_IHPSG13_1P_1024x64_c2_bm_bist")
+    parser.add_argument("--fence-cells", type=float,
+                        help="cell area in the top's pass-through fences, um2; with it the fences count as taken")
     parser.add_argument("--utilization", type=float, default=0.62)
     parser.add_argument("--aspect", type=float, default=1.2)
     parser.add_argument("--min-pocket", type=float, default=120.0, help="port pocket width, um")
@@ -158,7 +169,9 @@ def main():
         spine_rows = math.ceil((BANK_STRIP + bank_height + BANK_HALO + 2 * ROW_KEEPOUT) / ROW)
         while True:
             top = top_outline(slice_width, slice_height, spine_rows * ROW, bank_width, bank_height)
-            if args.top_cells <= args.utilization * top["free"] and top["under_banks"] >= 20.0:
+            open_area = top["free"] - (top["fenced"] if args.fence_cells is not None else 0.0)
+            open_cells = args.top_cells - (args.fence_cells or 0.0)
+            if open_cells <= args.utilization * open_area and top["under_banks"] >= 20.0:
                 break
             spine_rows += 1
         aspect = top["die_width"] / top["die_height"]
@@ -180,6 +193,8 @@ def main():
         f"spine {spine_rows * ROW:.2f} um ({spine_rows} rows), rows under the banks {top['under_banks']:.2f} um",
         f"spine placeable {top['free']:.0f} um2, cells {args.top_cells:.0f} um2, "
         f"utilization {100 * args.top_cells / top['free']:.1f}%",
+        f"outside the pass-through fences ({top['fenced']:.0f} um2) "
+        f"{100 * (args.top_cells - (args.fence_cells or 0.0)) / (top['free'] - top['fenced']):.1f}%",
         f"die {top['die_width']:.2f} x {top['die_height']:.2f} um, {die_area:.3f} mm2, aspect {aspect:.3f}:1",
     ]
     print("\n".join(f"outline: {line}" for line in report))
