@@ -55,6 +55,14 @@ release_1.3b        GDS, sign-off  0.946        0.000     0.085     -          0
 record_1.3c_slice   GDS, sign-off  0.235        0.000     0.077     -          0     253,392   ``slice_bench_1.3.rst``
 record_1.3c_top     GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``slice_bench_1.3.rst``
 release_1.3c        GDS, sign-off  0.946        0.000     0.085     -          0     251,113   ``slice_bench_1.3.rst``
+bins6_slice_trial   placement      0.162        0.000     -0.000    -          -     207,899   ``bins6.rst``
+bins6_slice_1       GDS, checks    0.082        0.000     0.079     -          0     -         ``bins6.rst``
+bins6_slice_2       GDS, checks    0.325        0.000     0.046     -          0     -         ``bins6.rst``
+bins6_top_1         GDS, checks    1.451        0.000     0.040     -          0     -         ``bins6.rst``
+bins6_top_5         GDS, checks    0.949        0.000     0.121     -          0     -         ``bins6.rst``
+bins6_top_6         GDS, checks    1.506        0.000     0.075     -          0     -         ``bins6.rst``
+bins6_slice_3       GDS, checks    0.283        0.000     0.041     -          0     219,121   ``bins6.rst``
+bins6_top_7         GDS, checks    1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -118,3 +126,10 @@ that figure for each slice (92.251 mW). The slice's bench figure is now the
 slice bench's ``events_per_kcycle`` (670.4) in place of the top bench's
 three; every other figure equals ``record_1.3``'s. ``release_1.3c`` is the ``make signoff --release`` of
 commit ``f8de66c`` on a clean checkout.
+
+The bins6 rows are release 1.4, six bins on three SRAMs a slice, laid out on
+outlines of their own. Their slack is that of sign-off's routing, slack and
+electrical checks alone (``--only``), and no whole sign-off run has been made
+of them. ``bins6_slice_3`` and ``bins6_top_7`` are the layouts on the final
+outline; the other rows are the runs on the way, and ``runs/bins6.rst`` lists
+every run of release 1.4 with what it showed.

@@ -1,0 +1,279 @@
+Layouts of release 1.4
+======================
+
+Release 1.4 keeps six bins a pixel, so the pixel word of 91 used bits fits in
+three 512x32 SRAMs and each slice loses its fourth SRAM. Both levels are laid
+out again on outlines of their own, with the macro, pin and grid scripts of
+release 1.3. Slack is sign-off's, on its own extraction, from
+``signoff run ... --only routing,slack,electrical``; skew, insertion delay and
+the crossing match are those of ``make LEVEL=bins6_top flat_timing
+clock_report`` on the netlists and parasitics of those runs.
+
+Floorplan
+---------
+
+The slice keeps the pinwheel of release 1.3 without its right-hand column.
+``flow/slice/macros.tcl`` takes the SRAMs in name order round the spine edge,
+the right, the top and the left, and leaves out the right for three SRAMs,
+whereupon the top SRAM moves flush into the top right corner.
+
+=========== ======================================== =========== ==============
+SRAM        place                                    orientation pin edge faces
+=========== ======================================== =========== ==============
+g_sram[0]   spine edge, 40 um right of g_sram[2]     MX          north
+g_sram[1]   top right corner                         R0          south
+g_sram[2]   lower left corner                        R90         east
+=========== ======================================== =========== ==============
+
+The port pocket lies on the spine edge from 20 um right of g_sram[0] to 20 um
+short of the die's corner (965.74 to 1,117.12 um), as ``flow/slice/pins.tcl``
+derives it. The top turns the slices as before, so the pockets meet at the
+spine's centre. The top's pins come from ``flow/top/pins.tcl`` on the new
+outline.
+
+The top's TopMetal1 pair that joins the supplies across the slices must land
+in the 40 um channel, which moves with the slice's width. ``flow/top/pdn.tcl``
+now places it 14.4 um into the channel, where release 1.3 has it, and derives
+the strap offset from the west slices' edge.
+
+Release 1.3 is built by the same scripts. Its ``power_slice`` and
+``power_top`` floorplans were built with the scripts of commit ``1aad2a0``
+and again with those of commit ``450b657``, from the same netlists, and the
+two ``2_floorplan.def`` of each level are identical byte for byte (DIEAREA,
+macro components, pins, rows, blockages and special nets included). The top
+of release 1.3 was built there on an abstract of the 1.3 slice's floorplan,
+since its routed slice was not rebuilt. ``make check_floorplan`` gives the
+same verdicts with the old and the new check on fresh 1.3 placements (60.7%
+and 57.0%, all items passed).
+
+Outline
+-------
+
+``make bins6_outline`` runs ``flow/common/outline.py`` and writes
+``flow/bins6/outline.mk``. For each slice height of whole rows it takes the
+narrowest core of whole sites whose rows, less the SRAMs and their halos (4 um,
+12 um on pin edges, clipped at the core), hold the cells at 62%. It keeps the
+heights that leave a port pocket of at least 120 um and 150 um of rows between
+the unturned SRAMs, adds the die margins of release 1.3 (0.48 um at the sides,
+0.84 um at top and bottom), sizes the top's spine for 62%, and takes the
+height whose die comes nearest 1.2:1. The spine is modelled as
+``flow/top/macro_place.tcl`` and ``flow/top/place.tcl`` build it: rows counted
+from the die's corner, 5 um clear of the slices, the result banks with their
+10 um halos and the 20 um strip above them, and the three pass-through fences,
+which count as taken together with the cells they hold.
+
+The cell areas are those at the start of placement, scan flops included, on
+trial layouts of the six-bin sources: 213,497 um2 in the slice
+(``bins6_slice_trial``, larger than the 207,899 um2 after its repair and
+resizing) and 228,056 um2 at the top, 14,098 um2 of it in the fences
+(``bins6_top_trial``).
+
+======================================= ====================== ======================
+figure                                  release 1.3            release 1.4
+======================================= ====================== ======================
+slice core (um)                         1,254.72 x 835.38      1,136.16 x 729.54
+                                                               (2,367 sites, 193 rows)
+slice die (um)                          1,255.68 x 837.06      1,137.12 x 731.22
+slice die area (um2)                    1,051,080              831,485
+slice utilization at start              60.7% (check)          62.0%
+spine (um)                              398.44                 461.16 (122 rows)
+rows under each result bank (um)        31.2                   91.7
+top utilization at start                57.0%; 68% outside     61.1% outside the
+                                        the fences             fences (50.9% whole)
+top die (um)                            2,571.36 x 2,092.56    2,334.24 x 1,943.60
+top die area (mm2)                      5.381                  4.537
+aspect                                  1.229:1                1.201:1
+======================================= ====================== ======================
+
+The die is 2 x 1,137.12 + 40 + 20 um wide and 2 x 731.22 + 461.16 + 20 um
+high. The release 1.3 figures at the start of placement are those of the
+fresh 1.3 placements above.
+
+Pictures: ``edh_slice_bins6_placed.png``, ``edh_slice_bins6_routed.png``,
+``edh_top_bins6_placed.png`` and ``edh_top_bins6_routed.png`` (runs
+``bins6_slice_3`` and ``bins6_top_7``).
+
+Runs
+----
+
+===================== ========================= ========= ========= ===========================================
+run                   outline (slice die, um)   setup     hold      what it showed
+===================== ========================= ========= ========= ===========================================
+``bins6_slice_trial`` 1,137.60 x 753.90         +0.162 p  -         57.6% at the start; cell area measured
+``bins6_top_trial``   trial top                 +1.61 p   -         the top's cell area and fences measured
+``bins6_slice_1``     1,125.60 x 738.78         +0.082    +0.079    g_sram[1] clocked 0.47 ns after its
+                                                                    registers
+``bins6_slice_2``     1,125.60 x 738.78         +0.325    +0.046    SRAM clocks beside the nearest parent
+``bins6_top_1``       2,311.20 x 1,928.48 die   +1.451    +0.040    one wire 325.7 fF (limit 300)
+``bins6_top_2``       same                      +0.903    +0.041    capacitance margin 60%: 319 fF elsewhere
+``bins6_top_3``       same                      +1.444    -0.043    TopMetal1 priced from the LEF: pt_in hold
+``bins6_top_4``       same                      +1.000    +0.144    hold margin 0.2 ns: 358 fF
+``bins6_top_5``       same                      +0.949    +0.121    layer capacitance fitted to extraction,
+                                                                    hold margin 0.2 ns: passes, 2,246 hold
+                                                                    buffers
+``bins6_top_6``       same                      +1.506    +0.075    hold margin 0.1 ns: clock report fails
+                                                                    (match 0.516 ns)
+``bins6_top_pb``      same                      -         -         partial blockage under the banks:
+                                                                    detailed placement fails (DPL-0036)
+``bins6_slice_3``     1,137.12 x 731.22         +0.283    +0.041    final slice
+``bins6_top_7``       2,334.24 x 1,943.60 die   +1.269    +0.103    final top, clock report passes
+===================== ========================= ========= ========= ===========================================
+
+Setup is at the slow corner and hold at the fast one, worst over both modes;
+``p`` marks placed timing with ideal clocks (``make timing``,
+``make placed_timing``).
+
+SRAM clocks
+~~~~~~~~~~~
+
+In ``bins6_slice_1`` the worst setup path was the read of g_sram[1] into
+``u_pipeline.s2_word[44]``, 0.082 ns. The SRAM's clock pin arrived at 1.704 ns
+and the register's at 1.236 ns::
+
+  2   49.4564    0.3179    0.3082    1.4163 ^ clkbuf_13_10__f_clk_core/X (sg13g2_buf_1)
+  2   13.1347    0.0609    0.2865    1.7029 ^ g_sram[1].u_sram.u_sram_clock_buffer/X (sg13g2_buf_4)
+
+``sram_clock_attach.tcl`` hangs each SRAM clock on a sibling of a leaf of its
+read registers, and release 1.3 takes the leaf whose parent has the fewest
+loads. Here that was a light branch of ``buf_1`` cells whose last buffer stood
+280 um from the pin. With ``SRAM_CLOCK_PARENT = nearest`` (release 1.4 only)
+the parent nearest the pin is taken, 140 to 152 um away, and the read had
+0.325 ns (``bins6_slice_2``). Release 1.3 keeps the lightest parent.
+
+Wires over the result banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bins6_top_1`` passed slack and routing but failed the capacitance limit on
+one net: an ``inv_1`` right of bank 0 drove a buffer under the bank, 508 um
+away, over a route of 1,835 um that climbed over the bank on Metal5 and
+TopMetal1 and came back round its west end. Repair had estimated it at 130 fF
+and sign-off extracted 326 fF. A 60% capacitance margin (``bins6_top_2``)
+moved the miss to another such net (319 fF). The platform's RC table has no
+TopMetal1 and prices Metal5 at 0.086 fF/um, so a fit of sign-off's slow-corner
+extraction over the 1,991 nets longer than 200 um of ``bins6_top_4`` gave
+the layer capacitances that ``flow/bins6_top/pre_global_route.tcl`` now sets
+for the global route's estimate:
+
+========== ================= =================
+layer      platform (fF/um)  extraction (fF/um)
+========== ================= =================
+Metal2     0.169             0.196
+Metal3     0.183             0.214
+Metal4     0.166             0.212
+Metal5     0.086             0.150
+TopMetal1  none              0.144
+========== ================= =================
+
+In ``bins6_top_3`` TopMetal1 alone, priced from the technology LEF, cleared the
+capacitance misses, but pt_in[18] missed hold by 0.043 ns at the fast corner:
+the clk_pt branch to the first pass-through stage ran under bank 0, and its
+trunk of 1,811 um to buffers about 390 and 620 um away came out 0.08 ns later
+than the estimate. A hold margin of 0.2 ns mended that (``bins6_top_4``, where
+the new hold buffers brought a new capacitance miss, and ``bins6_top_5``, which
+passed), but cost 2,246 hold buffers against 431 at 0.1 ns. With the fitted
+capacitances and release 1.3's 0.1 ns, ``bins6_top_6`` met slack and
+electrical, but the flat clock report failed the clk_half to clk_core match
+at 0.516 ns: the clock of ``g_fifo[2]``'s read pointer, placed under bank 0,
+ran 1,941 and 1,203 um on two nets between buffers 386 and 240 um apart.
+
+Spine density
+~~~~~~~~~~~~~
+
+Every one of these misses came from detours under and over bank 0. On the
+first outline the spine held the top's cells at 61.8% as ``check_floorplan``
+counts it, but the pass-through fences take 91,409 um2 of it for 14,098 um2 of
+cells. Outside them the cells stood at 77% (81.6% by the global placer, whose
+target density rose from 0.70 to 0.82), against 68% in release 1.3, whose
+wider centre leaves more room. The rows under the banks were 78 to 82% full
+after placement and 88% after repair. A partial placement blockage of 60%
+over those rows (``bins6_top_pb``) is read as a full one by the detailed
+placer, which then had 15,468 sites too few. The outline generator now counts
+the fences as taken. The spine grows from 430.92 to 461.16 um, the rows under
+each bank from 61.5 to 91.7 um, and the aspect nearest 1.2:1 takes the slice
+from 195 to 193 rows. On that outline the global placer kept its target of
+0.70 at 64.1%, and ``bins6_top_7`` passed every check on the first pass with
+279 hold buffers. The global router still reports 1,902 gcell edges over the
+adjusted capacity by 3,957 tracks, all with free tracks, and the detailed
+router ends with no violation.
+
+Results
+-------
+
+============================================ ======================= =======================
+figure                                       release 1.3             release 1.4
+============================================ ======================= =======================
+slice cells after synthesis                  8,743 (183,334 um2)     7,287 (159,718 um2)
+slice cells placed, spares included          12,475                  10,202 (95 spares)
+slice cell area at the end (um2)             253,392                 219,121
+slice setup, slow                            +0.235                  +0.283
+slice hold, fast                             +0.077                  +0.041
+slice same-pixel loop, slow                  -                       +0.81
+top cells after synthesis                    9,170                   9,241
+top cells placed, spares included            12,773                  12,810 (152 spares)
+top cell area at the end (um2)               251,113                 249,373
+top setup, slow                              +0.946                  +1.269
+top hold, fast                               +0.085                  +0.103
+skew within a slice (limit 0.5)              0.228                   0.180
+skew across the block, clk_core (0.8)        0.482                   0.334
+skew across the block, clk_half (0.8)        0.544                   0.724 (0.397 without
+                                                                     the bank clocks)
+insertion at a slice, clk_core (5.1)         3.25 to 3.27            2.837 to 2.847
+insertion at a slice, clk_half (5.1)         3.25 to 3.27            2.867 to 2.870
+crossing match, register pairs (0.4)         0.352                   0.216
+crossing match at the slice gates (info)     0.709                   0.503 (setup 3.792)
+clk_half less clk_core at slice pins (0.15)  0.064                   0.070
+spares, largest distance (about 300 um)      298.8 slice, 271.7 top  289.5 slice (5),
+                                                                     240.8 top (8)
+============================================ ======================= =======================
+
+All figures are in ns unless marked. The release 1.3 figures are those of
+``record_1.3`` (``runs/signoff.csv``, ``runs/power.rst``). The release 1.4
+slack figures are from runs ``bins6_slice_3`` and ``bins6_top_7``; the skew,
+insertion and match figures are the flat clock report's at the slow corner in
+mode func, on those runs' netlists and parasitics. The same-pixel loop
+(``u_pipeline.s3_bypass`` to ``u_pipeline.s5_word[39]``) is read in a session
+of its own on the slice's sign-off parasitics with 5% derates.
+
+Worst paths of each level, both modes:
+
+======= ====== ====== ========== =====================================================================
+level   mode   corner slack (ns) path
+======= ====== ====== ========== =====================================================================
+slice   func   slow   +0.283     g_sram[1] A_DOUT[17] to u_pipeline.s2_word[49] (setup)
+slice   func   fast   +0.041     u_pipeline.s5_word[67] to g_sram[2] B_DIN[3] (hold)
+slice   shift  slow   +6.390     worst setup figure of the mode
+slice   shift  fast   +0.041     u_pipeline.s5_word[67] to g_sram[2] B_DIN[3] (hold)
+top     func   slow   +1.269     g_lane[0].u_lane.head_kind[1] to g_fifo[3] entry 14 word[22] (setup)
+top     func   fast   +0.103     u_result_buffer.issue_done to u_result_buffer.host_last SCD (hold)
+top     shift  slow   +13.916    worst setup figure of the mode
+top     shift  fast   +0.103     u_result_buffer.issue_done to u_result_buffer.host_last SCD (hold)
+======= ====== ====== ========== =====================================================================
+
+Checks on the final layouts, each passed: ``check_floorplan``,
+``check_placed``, ``check_outline``, ``power_spares``, ``gate_netlist``,
+``scan_shift``, ``scan_shift_gate_bad`` (fails 4 of 4 slice chains and 2 of 20
+top chains, as it must), ``four_state``, ``equivalence``,
+``power_gate_timing`` (worst gate setup +2.073 and +1.546 ns, hold +0.255 and
++0.340 ns), the early sign-off run on each placed DEF (sdc, constrained,
+exceptions), ``flat_timing`` with ``clock_report`` (0 over the limit) and
+``deliverable_table``. The deliverable table of release 1.4 is kept in the
+build (``build/bins6_top/flat/deliverables.rst``); ``runs/deliverables.rst``
+stays that of release 1.3. The hand-off views pass ``handoff_check``, but
+``handoff_views`` stops at its manifest, which looks for the final GDS among
+the inputs of the sign-off runs and finds none in runs made with ``--only``.
+
+The scan shift bad case first passed at the top: chain 18's middle flop sits
+behind the divider's gate of clk_core, whose functional enable is tied high,
+so tying its test enable low changes nothing. ``tests/break_chain.py`` now
+takes the next gated flop in that case (lane 1's FIFO entry 10).
+
+Not done
+--------
+
+* No whole sign-off run of either level; in particular lock, design, bench,
+  mutants, coverage, gatesim, frozen, power, ir, drc, lvs, clocks, sdc,
+  corners, levels, goals and record were not run on release 1.4.
+* ``current_density`` needs a run with the static drop, which was not made.
+* The spare clusters at the top serve the logic in the fences at up to
+  471.5 um, as in release 1.3.
+* The fitted layer capacitances come from one top layout and one corner.
