@@ -1819,13 +1819,63 @@ The top's cells at the start of placement take 227,870 um2 in release 1.3,
 and its RTL is unchanged, so the spine must offer 367,500 um2 at 62%. The
 banks, their halos and the 20 um strip take 616,700 um2 of the spine in
 release 1.3 and are the same in release 1.4. With the die width
-``D = 2 x slice width + 60`` the spine's height is therefore
+``D = 2 x slice width + 60`` the spine's height is then about
 ``(367,500 + 616,700) / (D - 20)``. A core of about 1,125 x 737 um gives a
 slice die of about 1,126 x 739 um, a die width of about 2,312 um, a spine of
 about 429 um and a die height of about 2 x 739 + 429 + 20 = 1,927 um, an
-aspect of 1.20:1 and about 4.46 mm2 against 5.381 mm2. The outline script of the floorplan
-(Floorplan scripts) rounds these to whole sites and rows, and the layouts'
-own figures are in the run record of release 1.4.
+aspect of 1.20:1 and about 4.46 mm2 against 5.381 mm2.
+
+The outline script (Floorplan scripts) makes this sum exact on whole sites
+and rows, with the cell areas measured on trial placements of the six-bin
+sources (213,497 um2 in the slice, 228,056 um2 at the top). It also counts the
+three pass-through fences of the spine as taken together with the
+14,098 um2 of registers that they hold. The cells outside the fences then
+start at 61.1% and the rows under the result banks have room for the logic
+that the banks' pins need. Without this the spine of the first estimate held
+its cells at 61.8% as a whole but at 77% outside the fences, against 68% in
+release 1.3, and the rows under the banks filled to 88%. The spine therefore
+grows to 461.16 um, which takes the die above the first estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - slice core (um)
+     - 1,254.72 x 835.38
+     - 1,136.16 x 729.54
+   * - slice die (um)
+     - 1,255.68 x 837.06
+     - 1,137.12 x 731.22
+   * - slice die area (um2)
+     - 1,051,080
+     - 831,485
+   * - slice placeable area, utilization at start
+     - 402,466 um2, 60.7%
+     - 344,434 um2, 62.0%
+   * - port pocket
+     - 270 um
+     - 150.9 um
+   * - spine height
+     - 398.44 um
+     - 461.16 um (122 rows)
+   * - top utilization at start, outside the fences
+     - 68%
+     - 61.1%
+   * - top die (um)
+     - 2,571.36 x 2,092.56
+     - 2,334.24 x 1,943.60
+   * - top die area
+     - 5.381 mm2
+     - 4.537 mm2
+   * - aspect
+     - 1.229:1
+     - 1.201:1
+
+The die of 4.537 mm2 lies within the 4.8 mm2 that the plan allows without a
+further reason and within the chip's 7 mm2.
 
 Floorplan and data flow
 -----------------------
@@ -1859,7 +1909,7 @@ spine-edge and far-edge SRAMs, where the S2 registers line the pins and S3,
 S4 and S5 sit. The read into ``s2_word``, the slice's worst setup path in
 release 1.3, therefore stays as short as before, and the same-pixel loop lies
 inside the band. The port pocket lies on the spine edge east of the
-spine-edge SRAM, 20 um clear of it and of the slice's corner, about 135 um
+spine-edge SRAM, 20 um clear of it and of the slice's corner, about 151 um
 wide, with the whole east strip above it up to the far-edge SRAM for the port
 registers and the result port. The top turns the slices as in release 1.3,
 so the four pockets meet at the spine's centre beside the channel.

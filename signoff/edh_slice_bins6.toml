@@ -12,6 +12,12 @@ gds = "build/bins6_slice/results/ihp-sg13g2/edh_slice/base/6_final.gds"
 start = "build/power_slice/results/ihp-sg13g2/edh_slice/base/6_final.def"
 keep = ["ports"]
 
+# at most the slice die that the outline script derives (specification,
+# Six-bin derivative, Outline): 1,137.12 x 731.22 um, flow/bins6/outline.mk
+[[goal]]
+figure = "die_area_um2"
+max = 831485
+
 # no higher than the release 1.3 slice on its own bench's workload run (19.08 mW)
 [[goal]]
 figure = "power_mw"

@@ -15,6 +15,12 @@ gds = "build/bins6_top/results/ihp-sg13g2/edh_top/base/6_final.gds"
 start = "build/power_top/results/ihp-sg13g2/edh_top/base/6_final.def"
 keep = ["ports"]
 
+# at most the top die that the outline script derives (specification,
+# Six-bin derivative, Outline): 2,334.24 x 1,943.60 um, flow/bins6/outline.mk
+[[goal]]
+figure = "die_area_um2"
+max = 4536829
+
 # no higher than the release 1.3 top on its workload run, four slices included (92.25 mW)
 [[goal]]
 figure = "power_mw"
