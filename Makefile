@@ -13,7 +13,7 @@ PIN_CPUS = taskset -c $(CPUS)
 
 # The CI targets run each level in a make of its own, so that no level's
 # exported flow settings reach the other's.
-CI_GOALS = ci ci_function ci_flow signoff signoff_released signoff_power
+CI_GOALS = ci ci_function ci_flow signoff signoff_released signoff_power signoff_bins6
 ifeq ($(filter $(CI_GOALS),$(MAKECMDGOALS)),)
 include flow/$(LEVEL)/config.mk
 endif
@@ -375,28 +375,29 @@ current_density_bad:
 	  --out $(DENSITY)/over.txt || status=$$?; \
 	[ $$status -eq 1 ] || { echo "current_density_bad: exit $$status, 1 expected"; exit 1; }
 
-# continuous integration: the README's test command. It checks release 1.3,
+# continuous integration: the README's test command. It checks release 1.4,
 # the latest: function and mutants of both levels, both layouts through
 # detailed routing and GDS, the early check on each placed layout, router
 # violations and slack, and equivalence of the routed netlists. The layouts of
-# releases 1.0 to 1.2 are left to make signoff, which rebuilds them.
+# releases 1.0 to 1.3 are left to make signoff, which rebuilds them.
 CI_OUT = build/ci
 
 ci: ci_function ci_flow
 
 ci_function:
 	mkdir -p $(CI_OUT)
-	$(MAKE) LEVEL=power power_src
-	signoff run signoff/edh_slice_power.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/power_slice_function
-	signoff run signoff/edh_top_power.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/power_top_function
+	$(MAKE) LEVEL=power bins6_src
+	signoff run signoff/edh_slice_bins6.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bins6_slice_function
+	signoff run signoff/edh_top_bins6.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bins6_top_function
 
 ci_flow:
-	$(MAKE) LEVEL=power_slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
-	signoff run signoff/edh_slice_power.toml --only routing,slack --out $(CI_OUT)/power_slice_layout
-	$(MAKE) LEVEL=power_slice equivalence
-	$(MAKE) LEVEL=power_top synth floorplan place early check_placed check_floorplan route finish check_outline
-	signoff run signoff/edh_top_power.toml --only routing,slack --out $(CI_OUT)/power_top_layout
-	$(MAKE) LEVEL=power_top equivalence
+	$(MAKE) LEVEL=power bins6_src
+	$(MAKE) LEVEL=bins6_slice synth floorplan place early check_placed check_floorplan route finish check_outline parasitics abstract
+	signoff run signoff/edh_slice_bins6.toml --only routing,slack --out $(CI_OUT)/bins6_slice_layout
+	$(MAKE) LEVEL=bins6_slice equivalence
+	$(MAKE) LEVEL=bins6_top synth floorplan place early check_placed check_floorplan route finish check_outline
+	signoff run signoff/edh_top_bins6.toml --only routing,slack --out $(CI_OUT)/bins6_top_layout
+	$(MAKE) LEVEL=bins6_top equivalence
 
 # every level from the RTL to GDS, the ECOs of the top and the layouts of
 # release 1.3, each sign-off run whole, and the project's own checks on the
@@ -408,22 +409,27 @@ SIGNOFF_MISSES = $(SIGNOFF_RUNS)/misses.txt
 # of project checks runs with -k, so that one failure does not hide the rest.
 SIGNOFF_FLAGS ?=
 
-# Release 1.3 is built and signed off beside releases 1.0 to 1.2, on the
-# THREADS cores ahead of theirs. Its layouts depend on none of theirs, and
-# each of its sign-off runs waits only for the release 1.2 layout that its
-# frozen check compares with, which the other side marks when it is built.
+# Releases 1.3 and 1.4 are built and signed off beside releases 1.0 to 1.2,
+# each on THREADS cores of its own ahead of theirs. Their layouts depend on
+# none of the older ones, and each of their sign-off runs waits only for the
+# layout that its frozen check compares with, which the side that builds it
+# marks when it is built.
 POWER_CPUS := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(",".join(str(core) for core in (cores[-2 * $(THREADS):-$(THREADS)] or cores[-$(THREADS):])))')
+BINS6_CPUS := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(",".join(str(core) for core in (cores[-3 * $(THREADS):-2 * $(THREADS)] or cores[-$(THREADS):])))')
 RELEASED_MARK = $(SIGNOFF_RUNS)/marks
 wait_for = until [ -f $(RELEASED_MARK)/$(1) ] || [ -f $(RELEASED_MARK)/all ]; do sleep 20; done
+wait_for_power = until [ -f $(RELEASED_MARK)/$(1) ] || [ -f $(RELEASED_MARK)/power_all ]; do sleep 20; done
 
 signoff:
 	mkdir -p $(SIGNOFF_RUNS)
 	rm -rf $(SIGNOFF_MISSES) $(RELEASED_MARK)
 	mkdir -p $(RELEASED_MARK)
 	{ $(MAKE) signoff_power CPUS=$(POWER_CPUS) > $(SIGNOFF_RUNS)/power.log 2>&1 \
-	  || echo "release 1.3" >> $(SIGNOFF_MISSES); } & \
+	  || echo "release 1.3" >> $(SIGNOFF_MISSES); touch $(RELEASED_MARK)/power_all; } & \
+	{ $(MAKE) signoff_bins6 CPUS=$(BINS6_CPUS) > $(SIGNOFF_RUNS)/bins6.log 2>&1 \
+	  || echo "release 1.4" >> $(SIGNOFF_MISSES); } & \
 	$(MAKE) signoff_released; status=$$?; touch $(RELEASED_MARK)/all; wait; \
-	grep -E '^SIGNOFF|^failed|Error' $(SIGNOFF_RUNS)/power.log; exit $$status
+	grep -E '^SIGNOFF|^failed|Error' $(SIGNOFF_RUNS)/power.log $(SIGNOFF_RUNS)/bins6.log; exit $$status
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "failed:"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 signoff_released:
@@ -457,7 +463,9 @@ signoff_released:
 signoff_power:
 	$(MAKE) LEVEL=power power_src
 	$(MAKE) LEVEL=power_slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
+	touch $(RELEASED_MARK)/power_slice
 	$(MAKE) LEVEL=power_top synth floorplan place check_placed check_floorplan route finish
+	touch $(RELEASED_MARK)/power_top
 	$(call wait_for,spares_slice)
 	signoff run signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
@@ -468,6 +476,21 @@ signoff_power:
 	$(MAKE) LEVEL=power_top drc_extra || echo "edh_top_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top handoff || echo "hand-off views of release 1.3" >> $(SIGNOFF_MISSES)
+
+signoff_bins6:
+	$(MAKE) LEVEL=power bins6_src
+	$(MAKE) LEVEL=bins6_slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
+	$(MAKE) LEVEL=bins6_top synth floorplan place check_placed check_floorplan route finish
+	$(call wait_for_power,power_slice)
+	signoff run signoff/edh_slice_bins6.toml $(SIGNOFF_FLAGS) || echo "edh_slice_bins6 sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=bins6_slice equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_bins6 project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=bins6_slice drc_extra || echo "edh_slice_bins6 extra DRC rules" >> $(SIGNOFF_MISSES)
+	$(call wait_for_power,power_top)
+	signoff run signoff/edh_top_bins6.toml $(SIGNOFF_FLAGS) || echo "edh_top_bins6 sign-off" >> $(SIGNOFF_MISSES)
+	$(MAKE) -k LEVEL=bins6_top equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing antenna_strict extra_bench_gates extra_bench_gates_bad || echo "edh_top_bins6 project checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=bins6_top drc_extra || echo "edh_top_bins6 extra DRC rules" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=bins6_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.4" >> $(SIGNOFF_MISSES)
+	$(MAKE) LEVEL=bins6_top handoff || echo "hand-off views of release 1.4" >> $(SIGNOFF_MISSES)
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(SYNTH_DIR)

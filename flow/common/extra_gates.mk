@@ -1,5 +1,5 @@
-# A later release sets EXTRA_BENCH_SOURCES to its own patched copy.
-EXTRA_BENCH_SOURCES ?= $(POWER_SOURCES)
+# release 1.4 reads its own patched copy, release 1.3 its own
+EXTRA_BENCH_SOURCES ?= $(if $(BINS6_SOURCES),$(BINS6_SOURCES),$(POWER_SOURCES))
 EXTRA_BENCH_CONFIG ?= signoff/$(SIGNOFF_NAME).toml
 EXTRA_GATES ?= $(GATES)/extra_bench
 EXTRA_GATES_CHECK = $(GATE_CHECK) tests/extra_gates.py --config $(EXTRA_BENCH_CONFIG) \
