@@ -304,8 +304,8 @@ FLAT_SCRIPT ?= flow/top/flat_timing.tcl
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
-# The committed table is that of the latest release, 1.3.
-DELIVERABLES ?= $(if $(filter 1.3,$(RELEASE)),runs/deliverables.rst,$(FLAT_DIR)/deliverables.rst)
+# The tables of releases 1.3 and 1.4 are committed, the older ones stay in the build.
+DELIVERABLES ?= $(if $(filter 1.3,$(RELEASE)),runs/deliverables.rst,$(if $(filter 1.4,$(RELEASE)),runs/deliverables_1.4.rst,$(FLAT_DIR)/deliverables.rst))
 
 .PHONY: flat_timing clock_report clock_report_bad deliverable_table
 
