@@ -255,8 +255,10 @@ Checks on the final layouts, each passed: ``check_floorplan``,
 top chains, as it must), ``four_state``, ``equivalence``,
 ``power_gate_timing`` (worst gate setup +2.073 and +1.546 ns, hold +0.255 and
 +0.340 ns), the early sign-off run on each placed DEF (sdc, constrained,
-exceptions), ``flat_timing`` with ``clock_report`` (0 over the limit) and
-``deliverable_table``. The deliverable table of release 1.4 is kept in the
+exceptions), ``flat_timing`` with ``clock_report`` (0 over the limit),
+``deliverable_table``, ``antenna_strict`` on the top (worst ratio 198.5, none
+over 220) and ``drc_extra`` on the slice (the kit's DRC with its extra rules
+in 338 s). The deliverable table of release 1.4 is kept in the
 build (``build/bins6_top/flat/deliverables.rst``); ``runs/deliverables.rst``
 stays that of release 1.3. The hand-off views pass ``handoff_check``, but
 ``handoff_views`` stops at its manifest, which looks for the final GDS among
