@@ -46,9 +46,9 @@ def read(path):
     return groups, units
 
 
-def table(title, names, before, after):
+def table(title, names, before, after, releases):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", "", "   * - " + title.split()[-1].capitalize(),
-             "     - Release 1.2 (mW)", "     - Release 1.3 (mW)", "     - Change (mW)"]
+             f"     - Release {releases[0]} (mW)", f"     - Release {releases[1]} (mW)", "     - Change (mW)"]
     for name in names:
         old = before.get(name, 0.0)
         new = after.get(name, 0.0)
@@ -61,16 +61,17 @@ def table(title, names, before, after):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before", help="instances.tsv of release 1.2")
-    parser.add_argument("after", help="instances.tsv of release 1.3")
+    parser.add_argument("before", help="instances.tsv of the earlier release")
+    parser.add_argument("after", help="instances.tsv of the later release")
+    parser.add_argument("--releases", nargs=2, default=["1.2", "1.3"], help="names of the two releases")
     parser.add_argument("--level", required=True)
     arguments = parser.parse_args()
 
     groups_before, units_before = read(arguments.before)
     groups_after, units_after = read(arguments.after)
     units = sorted(set(units_before) | set(units_after), key=lambda name: -max(units_before.get(name, 0), units_after.get(name, 0)))
-    lines = table(f"{arguments.level.capitalize()} by group", GROUPS, groups_before, groups_after)
-    lines += table(f"{arguments.level.capitalize()} by unit", units, units_before, units_after)
+    lines = table(f"{arguments.level.capitalize()} by group", GROUPS, groups_before, groups_after, arguments.releases)
+    lines += table(f"{arguments.level.capitalize()} by unit", units, units_before, units_after, arguments.releases)
     print("\n".join(lines))
 
 
