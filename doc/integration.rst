@@ -17,8 +17,82 @@ run is named. The figures were read on run ``record`` of commit ``8efa869``,
 whose design files are the same, and the release run reproduced every
 sign-off figure, the flat timing and the deliverable table exactly.
 Positions are in um from the block's origin, its lower left corner. Times are
-in ns. The sections Release 1.3, Release 1.2 and Release 1.1 give what differs in those
-releases.
+in ns. The sections Release 1.4, Release 1.3, Release 1.2 and Release 1.1 give
+what differs in those releases.
+
+
+Release 1.4
+===========
+
+Release 1.4 is the block at six bins a pixel for a chip that needs less
+histogram depth (specification, Six-bin derivative). The function, the ports,
+the clocks, the modes and the SDC files are those of release 1.3. Each slice
+holds three 512x32 SRAMs instead of four, 14 macros in all, and both levels
+are new layouts on outlines of their own. Release 1.3 stays the block at
+eight bins. The figures below are from runs ``record_1.4_slice`` and
+``record_1.4_top`` and the flat timing on their netlists
+(``runs/bins6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - block outline
+     - 2,571.36 x 2,092.56 um (5.381 mm2)
+     - 2,334.24 x 1,943.60 um (4.537 mm2), aspect 1.201:1
+   * - slice outline
+     - 1,255.68 x 837.06 um
+     - 1,137.12 x 731.22 um
+   * - SRAMs
+     - 4 in each slice, 2 result banks (18)
+     - 3 in each slice, 2 result banks (14)
+   * - ports
+     - as in section Pins
+     - the same names, directions and widths, checked by sign-off's frozen
+       check against the 1.3 layouts at both levels
+   * - pins
+     - as in section Pins
+     - the same edges and order of groups, placed on the new outline: north
+       and south pins over the 40 um channel at the die's centre, west and
+       east pins at the spine (flow/top/pins.tcl)
+   * - supplies
+     - TopMetal2 straps over the whole block
+     - the same, with the straps' offset taken from the channel on the new
+       outline
+   * - slice abstract (LEF)
+     - 1,255.68 x 837.06 um, 105 pins
+     - 1,137.12 x 731.22 um, the same 105 pins in a pocket of 150.9 um on the
+       spine edge, obstructions of three SRAMs
+   * - slice timing views
+     - eight-bin slice
+     - rewritten on the six-bin slice, one corner a session
+   * - power on the workload, slice
+     - 19.08 mW
+     - 17.02 mW
+   * - power on the workload, top with four slices
+     - 92.25 mW
+     - 83.49 mW
+   * - placed cells, slice and top
+     - 12,475 and 12,773
+     - 10,202 and 12,810, spares included
+   * - worst setup, sign-off (slow)
+     - slice +0.235, top +0.946 ns
+     - slice +0.283, top +1.269 ns
+   * - worst hold, sign-off (fast)
+     - slice +0.077, top +0.085 ns
+     - slice +0.041, top +0.103 ns
+   * - clk_core insertion at each slice, flat (slow)
+     - 3.25 to 3.27 ns
+     - 2.837 to 2.847 ns
+
+A chip that takes release 1.4 in place of release 1.3 sees the same ports and
+timing budgets on a smaller outline with new pin positions, so its floorplan
+and its routes to the block change while its netlist and constraints do not.
+``make LEVEL=bins6_top handoff`` builds the views of release 1.4 into
+``build/bins6_top/handoff/`` from the sign-off runs of both 1.4 levels.
 
 
 Release 1.3

@@ -69,3 +69,14 @@ levels are laid out again with the spares designed in: the slice places
 12,475 cells, 133 of them spares, and the top 12,773, 171 of them spares
 (run ``record_1.3``, ``runs/power.rst``).
 
+
+Release 1.4 sets ``NUM_BINS`` to 6 and gives each slice three SRAMs, as the
+table above foresaw for 5 and 6 bins. On the gated RTL of release 1.3 the
+slice then synthesizes to 7,287 standard cells (159,718 um2, 2,239
+registers), 1,456 fewer than release 1.3's, with exactly three SRAMs in the
+netlist. The top's RTL is unchanged and synthesizes to 9,241 cells against the
+timing views of the 1.4 slice, which synthesis reads for the slices' pins. The
+slice places 10,202 cells, 95 of them spares in 5 clusters, and the top
+12,810, 152 of them spares in 8 clusters, for 53,618 placed cells in all and
+14 SRAMs (runs ``record_1.4_slice`` and ``record_1.4_top``,
+``runs/bins6.rst``).

@@ -63,6 +63,9 @@ bins6_top_5         GDS, checks    0.949        0.000     0.121     -          0
 bins6_top_6         GDS, checks    1.506        0.000     0.075     -          0     -         ``bins6.rst``
 bins6_slice_3       GDS, checks    0.283        0.000     0.041     -          0     219,121   ``bins6.rst``
 bins6_top_7         GDS, checks    1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
+record_1.4_slice    GDS, sign-off  0.283        0.000     0.041     -          0     219,121   ``bins6.rst``
+record_1.4_top_try  GDS, sign-off  1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
+record_1.4_top      GDS, sign-off  1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -129,7 +132,11 @@ commit ``f8de66c`` on a clean checkout.
 
 The bins6 rows are release 1.4, six bins on three SRAMs a slice, laid out on
 outlines of their own. Their slack is that of sign-off's routing, slack and
-electrical checks alone (``--only``), and no whole sign-off run has been made
-of them. ``bins6_slice_3`` and ``bins6_top_7`` are the layouts on the final
-outline; the other rows are the runs on the way, and ``runs/bins6.rst`` lists
-every run of release 1.4 with what it showed.
+electrical checks alone (``--only``). ``bins6_slice_3`` and ``bins6_top_7``
+are the layouts on the final outline; the other rows are the runs on the way,
+and ``runs/bins6.rst`` lists every run of release 1.4 with what it showed.
+``record_1.4_slice`` and ``record_1.4_top`` are whole ``--record`` runs of
+both 1.4 levels on those layouts, rebuilt from commit ``96b43cf``; both
+passed, with the same slack. ``record_1.4_top_try`` is the first such run of
+the top, whose LVS check stopped on the slice macro because the slice's own
+run had not yet passed; every other check passed.

@@ -258,9 +258,10 @@ top chains, as it must), ``four_state``, ``equivalence``,
 exceptions), ``flat_timing`` with ``clock_report`` (0 over the limit),
 ``deliverable_table``, ``antenna_strict`` on the top (worst ratio 198.5, none
 over 220) and ``drc_extra`` on the slice (the kit's DRC with its extra rules
-in 338 s). The deliverable table of release 1.4 is kept in the
-build (``build/bins6_top/flat/deliverables.rst``); ``runs/deliverables.rst``
-stays that of release 1.3. The hand-off views pass ``handoff_check``, but
+in 338 s). The deliverable table of release 1.4 is
+``runs/deliverables_1.4.rst``, generated from the flat timing on the
+netlists and parasitics of ``record_1.4_slice`` and ``record_1.4_top``;
+``runs/deliverables.rst`` stays that of release 1.3. The hand-off views pass ``handoff_check``, but
 ``handoff_views`` stops at its manifest, which looks for the final GDS among
 the inputs of the sign-off runs and finds none in runs made with ``--only``.
 
@@ -269,13 +270,268 @@ behind the divider's gate of clk_core, whose functional enable is tied high,
 so tying its test enable low changes nothing. ``tests/break_chain.py`` now
 takes the next gated flop in that case (lane 1's FIFO entry 10).
 
+Sign-off runs
+-------------
+
+``record_1.4_slice`` and ``record_1.4_top`` are whole sign-off runs of both
+configurations with ``--record``, on layouts rebuilt by ``make
+LEVEL=bins6_slice`` and ``make LEVEL=bins6_top`` in a clean checkout of commit
+``96b43cf``, beside the release 1.3 layouts that the frozen check compares
+with. Both levels gave the slack figures of ``bins6_slice_3`` and
+``bins6_top_7`` exactly. The lock check found no lock outside the project's
+own folder and was not applicable; the release run compares it.
+
+::
+
+  SIGNOFF PASS edh_slice_bins6: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS edh_top_bins6: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The slice run took 47 minutes on three cores shared with the first top run.
+That first top run (``record_1.4_top_try``) started before the slice's had
+ended, and its LVS check stopped on the slice macro ("nothing shows that this
+macro is clean ... sign that off first"), with every other check passed. It
+was run again after the slice's had passed, alone on six cores, and passed
+whole in 16 minutes (``record_1.4_top``). ``make signoff`` signs off the
+slice before the top, as before.
+
+============================ ======================= =======================
+figure                       slice                   top
+============================ ======================= =======================
+mutants, full draw           27 of 30 (at least 26)  30 of 30
+mutants, control draw        17 of 20 (at least 14)  16 of 20
+lines covered                392 of 392              710 of 710
+branches covered             111 of 111              245 of 245
+static IR drop, VDD and VSS  0.025%, 0.020% (2%)     0.080%, 0.079% (1%)
+power on the workload        17.02 mW (goal 19.08)   83.49 mW (goal 92.25)
+die area                     831,485 um2 (goal       4,536,829 um2 (goal
+                             831,485)                4,536,829)
+============================ ======================= =======================
+
+The top's branches include its extra benches (244 of 245 by its own bench).
+One slice mutant of the full draw was proved equivalent at six bins and
+replaced by sign-off's next draw.
+
+Power
+~~~~~
+
+Power is sign-off's, at the typical corner on each level's ``workload`` run:
+the slice bench's replay of slice 0's traffic for the slice, and the top
+bench's run for the top, whose figure adds each slice at its own run's
+17.02 mW. Release 1.3 is run ``release_1.3c``. The tables come from
+``tests/power_table.py --releases 1.3 1.4`` on the two runs'
+``power/instances.tsv``; the top's tables count its own instances only.
+
+.. list-table:: Slice by group
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+     - Change (mW)
+   * - flip-flops
+     - 5.91
+     - 5.11
+     - -0.80
+   * - clock gates
+     - 0.10
+     - 0.10
+     - +0.00
+   * - clock tree
+     - 2.75
+     - 2.26
+     - -0.49
+   * - SRAMs
+     - 9.13
+     - 8.61
+     - -0.52
+   * - other logic
+     - 1.18
+     - 0.94
+     - -0.24
+   * - total
+     - 19.08
+     - 17.02
+     - -2.06
+
+.. list-table:: Slice by unit
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+     - Change (mW)
+   * - g_sram
+     - 9.16
+     - 8.63
+     - -0.53
+   * - u_pipeline
+     - 4.13
+     - 3.37
+     - -0.75
+   * - clock tree
+     - 2.75
+     - 2.26
+     - -0.49
+   * - repair and ports
+     - 1.16
+     - 0.92
+     - -0.23
+   * - u_extractor
+     - 1.14
+     - 1.10
+     - -0.04
+   * - u_result_port
+     - 0.66
+     - 0.66
+     - -0.01
+   * - u_initializer
+     - 0.06
+     - 0.06
+     - -0.00
+   * - u_core_reset
+     - 0.01
+     - 0.01
+     - +0.00
+   * - u_half_reset
+     - 0.01
+     - 0.01
+     - +0.00
+   * - spares
+     - 0.00
+     - 0.00
+     - -0.00
+   * - total
+     - 19.08
+     - 17.02
+     - -2.06
+
+.. list-table:: Top by group
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+     - Change (mW)
+   * - flip-flops
+     - 5.09
+     - 4.99
+     - -0.10
+   * - clock gates
+     - 0.19
+     - 0.19
+     - -0.00
+   * - clock tree
+     - 2.23
+     - 2.05
+     - -0.18
+   * - SRAMs
+     - 5.02
+     - 5.02
+     - -0.01
+   * - other logic
+     - 3.40
+     - 3.18
+     - -0.22
+   * - total
+     - 15.94
+     - 15.42
+     - -0.52
+
+.. list-table:: Top by unit
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3 (mW)
+     - Release 1.4 (mW)
+     - Change (mW)
+   * - u_result_buffer
+     - 5.24
+     - 5.22
+     - -0.02
+   * - repair and ports
+     - 3.32
+     - 3.07
+     - -0.25
+   * - clock tree
+     - 2.29
+     - 2.15
+     - -0.14
+   * - u_pass_through
+     - 2.19
+     - 2.05
+     - -0.15
+   * - g_fifo
+     - 1.98
+     - 1.98
+     - +0.00
+   * - g_lane
+     - 0.64
+     - 0.67
+     - +0.03
+   * - u_shot_sequencer
+     - 0.08
+     - 0.08
+     - +0.00
+   * - u_crossbar
+     - 0.07
+     - 0.07
+     - +0.00
+   * - u_clock_divider
+     - 0.06
+     - 0.06
+     - +0.01
+   * - u_result_collector
+     - 0.03
+     - 0.03
+     - +0.00
+   * - u_config
+     - 0.03
+     - 0.03
+     - -0.00
+   * - u_reset_core
+     - 0.01
+     - 0.01
+     - +0.00
+   * - u_reset_pass
+     - 0.01
+     - 0.01
+     - +0.00
+   * - u_reset_half
+     - 0.01
+     - 0.01
+     - +0.00
+   * - u_reset_qtr
+     - 0.00
+     - 0.00
+     - +0.00
+   * - spares
+     - 0.00
+     - 0.00
+     - -0.00
+   * - total
+     - 15.94
+     - 15.42
+     - -0.52
+
+The slice saves 2.06 mW (10.8%). Its flip-flops save 0.80 mW (fewer of
+them, 2,239 registers against 2,485, and narrower pipeline words), the clock
+tree 0.49 mW on the smaller slice, and the SRAMs only 0.52 mW, far less than
+a quarter of their 9.13 mW although one of four SRAMs is gone. The SRAMs'
+accesses per part at six bins were not counted, so the cause is not
+traced. The top's own power falls by 0.52 mW with its shorter wires, and the
+four slices save 8.24 mW.
+
 Not done
 --------
 
-* No whole sign-off run of either level; in particular lock, design, bench,
-  mutants, coverage, gatesim, frozen, power, ir, drc, lvs, clocks, sdc,
-  corners, levels, goals and record were not run on release 1.4.
-* ``current_density`` needs a run with the static drop, which was not made.
+* No ``make signoff --release`` of release 1.4 has been run, so the ten
+  verdict lines and the record check against these runs do not exist yet.
+* The kit's extra DRC rules on the top (``make LEVEL=bins6_top drc_extra``)
+  did not finish in ``bins6_top_7``: its six extra-rule parts ended clean
+  after 1,848 to 5,819 s each, against 124 to 420 s on the release 1.3 top
+  in ``release_1.3c``, with up to 10 GB each against about 1 GB, and the main
+  deck was stopped unfinished after 2 h 11 min. Sign-off's own DRC of the top
+  passed in ``record_1.4_top``. The cause of the slower run was not found.
 * The spare clusters at the top serve the logic in the fences at up to
   471.5 um, as in release 1.3.
 * The fitted layer capacitances come from one top layout and one corner.

@@ -15,6 +15,20 @@ edh_slice,setup_slack_ns,0.295404
 edh_slice,synth_cells,10408
 edh_slice,timed_endpoints,10674
 edh_slice,wire_length_um,703520
+edh_slice_bins6,bench_events_per_kcycle,670.4
+edh_slice_bins6,cell_area_um2,219121
+edh_slice_bins6,core_area_um2,828874
+edh_slice_bins6,die_area_um2,831485
+edh_slice_bins6,excepted_endpoints,252
+edh_slice_bins6,exceptions,8
+edh_slice_bins6,hold_slack_ns,0.040559
+edh_slice_bins6,max_delays_ns,18
+edh_slice_bins6,period_ns,8
+edh_slice_bins6,power_mw,17.0185
+edh_slice_bins6,setup_slack_ns,0.283382
+edh_slice_bins6,synth_cells,7287
+edh_slice_bins6,timed_endpoints,9644
+edh_slice_bins6,wire_length_um,519754
 edh_slice_power,bench_events_per_kcycle,670.4
 edh_slice_power,cell_area_um2,253392
 edh_slice_power,core_area_um2,1.04817e+06
@@ -61,6 +75,22 @@ edh_top,setup_slack_ns,1.06128
 edh_top,synth_cells,12274
 edh_top,timed_endpoints,11242
 edh_top,wire_length_um,1.56141e+06
+edh_top_bins6,bench_drain_cycles,2048
+edh_top_bins6,bench_events_per_kcycle,1000
+edh_top_bins6,bench_extract_cycles,2086
+edh_top_bins6,cell_area_um2,249373
+edh_top_bins6,core_area_um2,1.03217e+06
+edh_top_bins6,die_area_um2,4.53683e+06
+edh_top_bins6,excepted_endpoints,1550
+edh_top_bins6,exceptions,10
+edh_top_bins6,hold_slack_ns,0.10259
+edh_top_bins6,max_delays_ns,38
+edh_top_bins6,period_ns,8
+edh_top_bins6,power_mw,83.4949
+edh_top_bins6,setup_slack_ns,1.26921
+edh_top_bins6,synth_cells,9241
+edh_top_bins6,timed_endpoints,11976
+edh_top_bins6,wire_length_um,1.47923e+06
 edh_top_guard,bench_drain_cycles,2048
 edh_top_guard,bench_events_per_kcycle,1000
 edh_top_guard,bench_extract_cycles,2086
