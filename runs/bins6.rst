@@ -264,6 +264,8 @@ netlists and parasitics of ``record_1.4_slice`` and ``record_1.4_top``;
 ``runs/deliverables.rst`` stays that of release 1.3. The hand-off views pass ``handoff_check``, but
 ``handoff_views`` stops at its manifest, which looks for the final GDS among
 the inputs of the sign-off runs and finds none in runs made with ``--only``.
+On the whole runs ``record_1.4_slice`` and ``record_1.4_top``, ``make
+LEVEL=bins6_top handoff`` built the views and passed their check.
 
 The scan shift bad case first passed at the top: chain 18's middle flop sits
 behind the divider's gate of clk_core, whose functional enable is tied high,
@@ -272,6 +274,18 @@ takes the next gated flop in that case (lane 1's FIFO entry 10).
 
 Sign-off runs
 -------------
+
+After the record runs, the project checks of ``make signoff`` were run on the
+same layouts and runs, all at ``96b43cf`` on six cores, and each passed:
+``equivalence``, ``gate_netlist``, ``scan_shift``, ``scan_shift_gate_bad``,
+``four_state``, ``current_density`` at both levels, ``check_outline``,
+``power_spares`` (289.47 um in the slice, 240.75 um at the top, 471.51 um
+in the top's fences), ``power_gate_timing`` (slice setup +2.073 ns, hold
++0.255 ns at the fast corner), ``extra_bench_gates`` and
+``extra_bench_gates_bad`` (``sram_part`` fails on the slice whose part 2
+write flag takes 0, as it must), ``antenna_strict``, ``drc_extra`` on the
+top (813 s), ``flat_timing`` with ``clock_report`` (0 over the limit),
+``deliverable_table`` and ``handoff`` (views: PASS).
 
 ``record_1.4_slice`` and ``record_1.4_top`` are whole sign-off runs of both
 configurations with ``--record``, on layouts rebuilt by ``make
@@ -526,12 +540,13 @@ Not done
 
 * No ``make signoff --release`` of release 1.4 has been run, so the ten
   verdict lines and the record check against these runs do not exist yet.
-* The kit's extra DRC rules on the top (``make LEVEL=bins6_top drc_extra``)
-  did not finish in ``bins6_top_7``: its six extra-rule parts ended clean
-  after 1,848 to 5,819 s each, against 124 to 420 s on the release 1.3 top
-  in ``release_1.3c``, with up to 10 GB each against about 1 GB, and the main
-  deck was stopped unfinished after 2 h 11 min. Sign-off's own DRC of the top
-  passed in ``record_1.4_top``. The cause of the slower run was not found.
+* The kit's extra DRC rules on the top did not finish in ``bins6_top_7``,
+  where they shared the cores with five other DRC runs: the six extra-rule
+  parts ended clean after 1,848 to 5,819 s each, with up to 10 GB each, and
+  the main deck was stopped after 2 h 11 min. Run alone on eight cores after
+  ``record_1.4_top`` they passed in 813 s (each part 132 to 481 s), against
+  703 s on the release 1.3 top. ``make drc_extra`` does not pin the decks to
+  a run's cores.
 * The spare clusters at the top serve the logic in the fences at up to
   471.5 um, as in release 1.3.
 * The fitted layer capacitances come from one top layout and one corner.
