@@ -45,7 +45,7 @@ of release 1.3 was built there on an abstract of the 1.3 slice's floorplan,
 since its routed slice was not rebuilt. ``make check_floorplan`` gives the
 same verdicts with the old and the new check on fresh 1.3 placements (60.7%
 and 57.0%, all items passed).
-The routed ``6_final.def`` of both 1.3 levels, built from commit ``a20c151``
+The routed ``6_final.def`` of both 1.3 levels, built from commit ``93e04e1``
 (before the change) and again from commit ``96b43cf`` in one clean checkout,
 are also identical byte for byte.
 
