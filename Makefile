@@ -323,10 +323,15 @@ flat_timing:
 clock_report:
 	python3 tests/clock_report.py $(FLAT_RUNS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --out $(FLAT_DIR)/clock_report.txt
 
-# a slice whose clk_core registers spread by 0.65 ns must fail the report itself (exit 1)
+# Each must fail the report itself (exit 1): a slice whose clk_core registers
+# spread by 0.65 ns, and a top clk_qtr register whose clock arrives at 5.25 ns.
+CLOCK_REPORT_BAD_CASES = flat_timing_skew_over flat_timing_insertion_over
+
 clock_report_bad:
-	status=0; python3 tests/clock_report.py tests/cases/flat_timing_skew_over.tsv --modes func --corners slow || status=$$?; \
-	[ $$status -eq 1 ] || { echo "clock_report_bad: exit $$status, 1 expected"; exit 1; }
+	for case in $(CLOCK_REPORT_BAD_CASES); do \
+	  status=0; python3 tests/clock_report.py tests/cases/$$case.tsv --modes func --corners slow || status=$$?; \
+	  [ $$status -eq 1 ] || { echo "clock_report_bad: $$case exit $$status, 1 expected"; exit 1; }; \
+	done
 
 deliverable_table:
 	python3 -B tests/deliverable_table.py --run $(FLAT_DIR) --out $(DELIVERABLES) $(if $(filter-out 1.0,$(RELEASE)),--release $(RELEASE))
@@ -386,6 +391,7 @@ ci: ci_function ci_flow
 
 ci_function:
 	mkdir -p $(CI_OUT)
+	$(MAKE) clock_report_bad
 	$(MAKE) LEVEL=power bins6_src
 	signoff run signoff/edh_slice_bins6.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bins6_slice_function
 	signoff run signoff/edh_top_bins6.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bins6_top_function

@@ -116,6 +116,9 @@ def check_complete(run):
     missing = [clock for clock in FUNCTIONAL if clock not in run.clocks]
     if missing:
         raise InputError(f"{path}: functional clocks {', '.join(missing)} are not defined")
+    for clock in FUNCTIONAL:
+        if not registers_of(run, clock):
+            raise InputError(f"{path}: no register or memory of {clock}, so its insertion delay can't be judged")
     for slice_name, port in itertools.product(run.slices, SLICE_PORTS):
         if (slice_name, port, port) not in run.ports:
             raise InputError(f"{path}: no {port} arrival at {slice_name}/{port}")
@@ -243,7 +246,7 @@ def report(runs, modes, corners):
                         judge(f"insertion {clock} at {slice_name}", found[0], INSERTION_NS, found[1])
                 found = insertion(registers_of(run, clock, "top"))
                 if found:
-                    judge(f"insertion {clock} at the top", found[0], INSERTION_NS, found[1], checked=False)
+                    judge(f"insertion {clock} at the top", found[0], INSERTION_NS, found[1])
 
             # The match binds the registers. A gate's clock pin lies ahead of its leaves by its own subtree, so
             # a crossing into a gate's enable is shown with its worst setup slack, and timing judges it.
