@@ -10,6 +10,9 @@ ifndef CPUS
 CPUS := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); print(",".join(str(core) for core in cores[-$(THREADS):]))')
 endif
 PIN_CPUS = taskset -c $(CPUS)
+# Sign-off runs stay on the same cores, so that runs side by side don't crowd
+# each other's decks.
+SIGNOFF_RUN = $(PIN_CPUS) signoff run -j $(THREADS)
 
 # The CI targets run each level in a make of its own, so that no level's
 # exported flow settings reach the other's.
@@ -106,7 +109,7 @@ SPEF_DIR ?= $(BUILD)/signoff_parasitics/parasitics
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 
 parasitics:
-	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only parasitics --out $(BUILD)/signoff_parasitics
 
 abstract:
 	mkdir -p $(BUILD)/views
@@ -361,7 +364,7 @@ drc_extra:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(SIGNOFF_NAME).toml > $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
 	grep -q '^\[decks\]' $(DRC_EXTRA)/$(SIGNOFF_NAME).toml || printf '\n[decks]\nextra_rules = true\n' >> $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(SIGNOFF_NAME).toml
-	signoff run $(DRC_EXTRA)/$(SIGNOFF_NAME).toml --only drc --out $(DRC_EXTRA)/run
+	$(SIGNOFF_RUN) $(DRC_EXTRA)/$(SIGNOFF_NAME).toml --only drc --out $(DRC_EXTRA)/run
 
 # supply current density from a sign-off run's static analysis, against the
 # technology LEF's DC limits
@@ -440,28 +443,28 @@ signoff:
 
 signoff_released:
 	$(MAKE) LEVEL=slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
-	signoff run signoff/edh_slice.toml $(SIGNOFF_FLAGS) || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_slice.toml $(SIGNOFF_FLAGS) || echo "edh_slice sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top synth floorplan place check_placed check_floorplan route finish
-	signoff run signoff/edh_top.toml $(SIGNOFF_FLAGS) || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_top.toml $(SIGNOFF_FLAGS) || echo "edh_top sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top flat_timing clock_report deliverable_table || echo "flat timing and clock report" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=top handoff || echo "hand-off views" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco eco_src eco_synth eco
-	signoff run signoff/edh_top_mask.toml $(SIGNOFF_FLAGS) || echo "edh_top_mask sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_top_mask.toml $(SIGNOFF_FLAGS) || echo "edh_top_mask sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=eco equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict || echo "edh_top_mask project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.1" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=eco handoff || echo "hand-off views of release 1.1" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=spares_slice spares parasitics abstract
 	touch $(RELEASED_MARK)/spares_slice
-	signoff run signoff/edh_slice_spares.toml $(SIGNOFF_FLAGS) || echo "edh_slice_spares sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_slice_spares.toml $(SIGNOFF_FLAGS) || echo "edh_slice_spares sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=spares_slice equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_slice_spares project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=spares_top spares
-	signoff run signoff/edh_top_spares.toml $(SIGNOFF_FLAGS) || echo "edh_top_spares sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_top_spares.toml $(SIGNOFF_FLAGS) || echo "edh_top_spares sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=spares_top equivalence gate_netlist scan_shift four_state current_density check_outline || echo "edh_top_spares project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard guard_src guard_synth guard
 	touch $(RELEASED_MARK)/guard
-	signoff run signoff/edh_top_guard.toml $(SIGNOFF_FLAGS) || echo "edh_top_guard sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_top_guard.toml $(SIGNOFF_FLAGS) || echo "edh_top_guard sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=guard equivalence gate_netlist scan_shift four_state current_density check_outline antenna_strict guard_edit_bad || echo "edh_top_guard project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.2" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=guard handoff || echo "hand-off views of release 1.2" >> $(SIGNOFF_MISSES)
@@ -473,11 +476,11 @@ signoff_power:
 	$(MAKE) LEVEL=power_top synth floorplan place check_placed check_floorplan route finish
 	touch $(RELEASED_MARK)/power_top
 	$(call wait_for,spares_slice)
-	signoff run signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_slice_power.toml $(SIGNOFF_FLAGS) || echo "edh_slice_power sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=power_slice equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_power project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_slice drc_extra || echo "edh_slice_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(call wait_for,guard)
-	signoff run signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_top_power.toml $(SIGNOFF_FLAGS) || echo "edh_top_power sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=power_top equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing antenna_strict extra_bench_gates extra_bench_gates_bad || echo "edh_top_power project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top drc_extra || echo "edh_top_power extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=power_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.3" >> $(SIGNOFF_MISSES)
@@ -488,11 +491,11 @@ signoff_bins6:
 	$(MAKE) LEVEL=bins6_slice synth floorplan place check_placed check_floorplan route finish parasitics abstract
 	$(MAKE) LEVEL=bins6_top synth floorplan place check_placed check_floorplan route finish
 	$(call wait_for_power,power_slice)
-	signoff run signoff/edh_slice_bins6.toml $(SIGNOFF_FLAGS) || echo "edh_slice_bins6 sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_slice_bins6.toml $(SIGNOFF_FLAGS) || echo "edh_slice_bins6 sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=bins6_slice equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing || echo "edh_slice_bins6 project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=bins6_slice drc_extra || echo "edh_slice_bins6 extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(call wait_for_power,power_top)
-	signoff run signoff/edh_top_bins6.toml $(SIGNOFF_FLAGS) || echo "edh_top_bins6 sign-off" >> $(SIGNOFF_MISSES)
+	$(SIGNOFF_RUN) signoff/edh_top_bins6.toml $(SIGNOFF_FLAGS) || echo "edh_top_bins6 sign-off" >> $(SIGNOFF_MISSES)
 	$(MAKE) -k LEVEL=bins6_top equivalence gate_netlist scan_shift scan_shift_gate_bad four_state current_density check_outline power_spares power_gate_timing antenna_strict extra_bench_gates extra_bench_gates_bad || echo "edh_top_bins6 project checks" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=bins6_top drc_extra || echo "edh_top_bins6 extra DRC rules" >> $(SIGNOFF_MISSES)
 	$(MAKE) LEVEL=bins6_top flat_timing clock_report deliverable_table || echo "flat timing and clock report of release 1.4" >> $(SIGNOFF_MISSES)
