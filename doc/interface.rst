@@ -455,8 +455,9 @@ Configuration registers
 
 A CONFIG word on lane 0 writes the 12-bit value to the register at its
 address. Writes to other addresses are ignored, and there is no read-back.
-The registers feed a working copy, which loads when the sequencer starts a
-frame, one clk_qtr cycle before the frame's first ``shot_fire``. A frame runs
+The registers feed a working copy, which loads two clk_core cycles after the
+sequencer starts a frame, two clk_core cycles before the frame's first
+``shot_fire``. A frame runs
 on the registers as they stand at its start, so the first frame after reset
 runs on the configuration written before it, and reset values for registers
 that were not written. The edge at which a write starts to count is given in
@@ -609,7 +610,8 @@ queues an entry for the crossbar (frame start, or the gate's kind). The queue
 has four entries, and the crossbar takes a frame-start entry at once. A shot
 is fired only while the queue has room for its gate, so ``shot_fire`` is
 delayed when the lanes fall behind by four gates, and the next shot counts
-from the delayed fire.
+from the delayed fire. A held shot fires at the first clk_qtr edge after the
+clk_core edge at which a gate completes.
 
 
 Result stream

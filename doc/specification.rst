@@ -140,7 +140,12 @@ Each lane sends an end-of-gate word after the last photon of each gate
 window. A lane that has taken an end-of-gate word takes nothing more until the
 gate completes, so its ``ev_ready`` is low from the edge that took the word. A
 gate completes when all four lanes have sent its end-of-gate word and the
-sequencer has reported the gate's kind (plain, group end or frame end). For a
+sequencer has reported the gate's kind (plain, group end or frame end). The
+sequencer reports a gate at the clk_qtr edge W that ends cycle n +
+max(min(``gate_delay`` + ``gate_length``, ``shot_period``), 1) - 1 after a
+``shot_fire`` in cycle n. Once earlier gates have completed, the gate
+completes at the later of clk_core edge W+2 and the edge after the one that
+takes its last end-of-gate word. For a
 group end the crossbar writes a group marker into all four FIFOs, and for a
 frame end a frame marker. The lanes' heads are cleared at the edge at which
 the gate completes, and ``ev_ready`` rises again at the next edge. A step
@@ -442,8 +447,8 @@ A frame runs as follows.
 3. The first shot fires one clk_qtr cycle after the start. The sequencer
    fires the frame's shots and opens a gate window after each.
 4. At the end of each gate window the sequencer reports the gate's kind to
-   the crossbar through the same four-entry queue. It fires no further shot
-   while the queue is full.
+   the crossbar through the same four-entry queue. It fires a shot only
+   while fewer than four fired gates have not completed.
 5. At the last gate of a group the crossbar places a group marker, and at the
    last gate of the frame a frame marker, as described under Event path. The
    frame marker closes the frame.
@@ -453,7 +458,10 @@ A frame runs as follows.
    ``ev_ready`` again. Its step stays as it was until the next frame-start
    marker.
 8. The collector writes the results into the result buffer. When it has all
-   2,048, the sequencer may start the next frame and the drain begins.
+   2,048, the sequencer may start the next frame and the drain begins. The
+   next frame can start from the first clk_qtr edge at or after the clk_core
+   edge two edges before ``host_valid`` rises with the collected frame's
+   first word.
 9. The drain sends 2,048 words in pixel order to ``host_``, one per clk_half
    cycle while ``host_ready`` is high, through a two-entry output buffer.
 
@@ -544,7 +552,8 @@ The workload run of the testbench prints ``FIGURE events_per_kcycle N``
 (events per 1,000 clk_core cycles of the slowest slice in the sustained
 window), ``FIGURE drain_cycles N`` (clk_half cycles from the first host
 transfer of a frame to the last, inclusive, with ``host_ready`` high) and
-``FIGURE extract_cycles N`` (clk_core cycles of one extraction).
+``FIGURE extract_cycles N`` (clk_core cycles from the edge that takes a
+frame's last end-of-gate word to the first edge with ``host_valid`` high).
 
 
 Clocks
@@ -752,11 +761,16 @@ initializer runs waits in the FIFO, and the lanes are held back by the ready
 rule until the slice takes words again.
 
 After each release of ``rst_n`` the initializer of each slice writes the
-initial word to all 512 pixels, which takes 512 clk_core cycles. During that
+initial word to all 512 pixels, which takes 512 clk_core cycles. It writes
+pixels 0 to 511 at edges R+2 to R+513, and the slice takes events from edge
+R+514 on. During that
 time the slice holds ``ev_ready`` low and sends no result, so the SRAM
 contents left by power-up or by a reset during extraction are never used.
 
-The pass-through stages are reset to zero. After the release of ``rst_pt_n``
+The pass-through stages are reset to zero. The pass-through is released at
+the second clk_pt edge after ``rst_pt_n`` rises, or at the third when
+``rst_pt_n`` rises inside the setup window of an edge, and its first stage
+takes ``pt_in`` from the next edge. After the release of ``rst_pt_n``
 the first word taken at ``pt_in`` reaches ``pt_out`` three clk_pt edges later.
 
 
