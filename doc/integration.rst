@@ -31,7 +31,8 @@ holds three 512x32 SRAMs instead of four, 14 macros in all, and both levels
 are new layouts on outlines of their own. Release 1.3 stays the block at
 eight bins. The figures below are from runs ``record_1.4_slice`` and
 ``record_1.4_top`` and the flat timing on their netlists
-(``runs/bins6.rst``).
+(``runs/bins6.rst``). The release run ``release_1.4`` of commit ``43b214d``
+rebuilt both levels and signed them off at a release with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -66,6 +66,7 @@ bins6_top_7         GDS, checks    1.269        0.000     0.103     -          0
 record_1.4_slice    GDS, sign-off  0.283        0.000     0.041     -          0     219,121   ``bins6.rst``
 record_1.4_top_try  GDS, sign-off  1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
 record_1.4_top      GDS, sign-off  1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
+release_1.4         GDS, sign-off  1.269        0.000     0.103     -          0     249,373   ``bins6.rst``
 =================== ============== ============ ========= ========= ========== ===== ========= ===================
 
 The overflow of a placed run is the global placer's final overflow; that of the
@@ -139,4 +140,8 @@ and ``runs/bins6.rst`` lists every run of release 1.4 with what it showed.
 both 1.4 levels on those layouts, rebuilt from commit ``96b43cf``; both
 passed, with the same slack. ``record_1.4_top_try`` is the first such run of
 the top, whose LVS check stopped on the slice macro because the slice's own
-run had not yet passed; every other check passed.
+run had not yet passed; every other check passed. ``release_1.4`` is the
+``make signoff --release`` of commit ``43b214d`` on a clean checkout, which
+rebuilt every layout of releases 1.0 to 1.4 and passed all ten
+configurations with the record runs' figures; its row gives the 1.4 top, and
+the slice's figures are those of ``record_1.4_slice``.

@@ -328,6 +328,63 @@ The top's branches include its extra benches (244 of 245 by its own bench).
 One slice mutant of the full draw was proved equivalent at six bins and
 replaced by sign-off's next draw.
 
+Release run
+-----------
+
+``release_1.4`` is ``taskset -c 0-14 make signoff SIGNOFF_FLAGS=--release
+THREADS=5`` on a clean checkout of commit ``43b214d`` in the project's own
+folder, with an empty ``build/``. It rebuilt every layout of releases 1.0 to
+1.4 from the RTL, in three groups of five cores side by side, with each
+sign-off run pinned to its group's cores, and ended with exit 0 and no miss
+after 7,430 s (123 min 50 s)::
+
+  SIGNOFF PASS edh_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS edh_top: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS edh_top_mask: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS edh_slice_spares: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS edh_top_spares: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS edh_top_guard: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS edh_slice_power: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS edh_top_power: 32 passed; not applicable: rebuilt, faults
+  SIGNOFF PASS edh_slice_bins6: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS edh_top_bins6: 32 passed; not applicable: rebuilt, faults
+
+At both 1.4 levels the lock and the record check, not applicable in the
+record runs, ran and passed. The 1.4 figures read from the two reports equal
+those of ``record_1.4_slice`` and ``record_1.4_top``: setup +0.283 and
++1.269 ns, hold +0.041 and +0.103 ns, power 17.02 and 83.49 mW, 7,287 and
+9,241 cells after synthesis, 10,202 and 12,810 placed, die 831,485 and
+4,536,829 um2, IR drop 0.025% and 0.080%, mutants 90% and 100%, control
+mutants 85% and 80%. The checkout was clean at the end, so the committed
+``runs/deliverables.rst`` and ``runs/deliverables_1.4.rst`` came out
+unchanged.
+
+The project checks of the 1.4 group, each passed: ``equivalence`` (exit 0 at
+both levels), ``gate_netlist``, ``scan_shift``, ``scan_shift_gate_bad`` (4
+of 4 slice chains and 2 of 20 top chains fail, as they must, at 1.3 too),
+``four_state``, ``current_density``, ``check_outline``, ``power_spares``
+(289.47 um in the slice, 240.75 um at the top, 471.51 um in the top's
+fences), ``power_gate_timing`` (slice setup +2.073 ns, hold +0.255 ns at the
+fast corner; top setup +1.546 ns), ``extra_bench_gates`` and its bad case,
+``antenna_strict`` (worst ratio 198.5, deck 7.6 min), ``drc_extra`` (slice
+288 s, top 676 s, on five cores beside the other groups), ``flat_timing``
+with ``clock_report`` (0 over the limit), ``deliverable_table`` and
+``handoff`` (views: PASS).
+
+From commit ``f0637c8`` the clock report judges the insertion delay at the
+top's registers and memories against 5.1 ns for every functional clock, as
+at the slices. Run on the flat timing of ``release_1.4``, it gave for the
+top of release 1.4, all within the limit:
+
+========= ========== ==========
+clock     slow (ns)  fast (ns)
+========= ========== ==========
+clk_core  2.991      1.177
+clk_half  3.169      1.225
+clk_qtr   2.940      1.148
+clk_pt    1.134      0.534
+========= ========== ==========
+
 Power
 ~~~~~
 
@@ -541,15 +598,14 @@ four slices save 8.24 mW.
 Not done
 --------
 
-* No ``make signoff --release`` of release 1.4 has been run, so the ten
-  verdict lines and the record check against these runs do not exist yet.
 * The kit's extra DRC rules on the top did not finish in ``bins6_top_7``,
   where they shared the cores with five other DRC runs: the six extra-rule
   parts ended clean after 1,848 to 5,819 s each, with up to 10 GB each, and
   the main deck was stopped after 2 h 11 min. Run alone on eight cores after
-  ``record_1.4_top`` they passed in 813 s (each part 132 to 481 s), against
-  703 s on the release 1.3 top. ``make drc_extra`` does not pin the decks to
-  a run's cores.
+  ``record_1.4_top`` they passed in 813 s (each part 132 to 481 s). Since
+  commit ``43b214d`` ``make drc_extra`` and every sign-off run of ``make
+  signoff`` run on their group's cores; in ``release_1.4`` the top's extra
+  rules passed in 676 s on five.
 * The spare clusters at the top serve the logic in the fences at up to
   471.5 um, as in release 1.3.
 * The fitted layer capacitances come from one top layout and one corner.
