@@ -590,9 +590,17 @@ bench's run for the top, whose figure adds each slice at its own run's
 The slice saves 2.06 mW (10.8%). Its flip-flops save 0.80 mW (fewer of
 them, 2,239 registers against 2,485, and narrower pipeline words), the clock
 tree 0.49 mW on the smaller slice, and the SRAMs only 0.52 mW, far less than
-a quarter of their 9.13 mW although one of four SRAMs is gone. The SRAMs'
-accesses per part at six bins were not counted, so the cause is not
-traced. The top's own power falls by 0.52 mW with its shorter wires, and the
+a quarter of their 9.13 mW although one of four SRAMs is gone. The
+activity that sign-off's power check annotated in ``release_1.4`` (its
+``activity/activity.tcl``, from each level's ``workload`` run) shows why.
+Each SRAM's read enable is high in 43.2% of clk_core cycles at both
+releases, so reads fall by a quarter. The write enables are high in 41%,
+50%, 53% and 58% of cycles at release 1.3 (2.02 part writes a cycle) and in
+51%, 55% and 74% at release 1.4 (1.80): SRAM 2 holds a bit of every count,
+so every photon writes it (specification, Six-bin derivative), and the
+writes fall by a ninth only. Sign-off's power by SRAM is 1.80, 2.27, 2.38
+and 2.68 mW at release 1.3 and 2.29, 2.53 and 3.79 mW at release 1.4. The
+top's own power falls by 0.52 mW with its shorter wires, and the
 four slices save 8.24 mW.
 
 Not done
