@@ -1092,7 +1092,8 @@ Clock trees
 
    * - Limit
      - Value
-   * - insertion delay of each functional clock, at each slice
+   * - insertion delay of each functional clock, at each slice and at the
+       top's registers
      - 5.1 ns or less
    * - skew within a slice
      - 0.5 ns
